@@ -2,6 +2,15 @@
 # ECO
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 2
+# Setup margin at SS of the flavour swaps on the rerouted database (eco_swap_slow.tcl). The
+# stage's extraction is the sign-off's: on run 7's final database both read -14.0 ps.
+export ECO_SWAP_SETUP_MARGIN = 5
+# Slew margin (percent of the limit) of the electrical repair in both sessions. Run 7's
+# sign-off read 10 pins over the 320 ps limit at FF, up to 326.2 ps, which read 314.4 ps at
+# SS, where the repair had worked with 5.
+export ECO_SLEW_MARGIN = 10
+# The buffer that takes the far half of a split data net whose driver is not a buffer
+export ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
 # SS setup slack that a cell needs before the FF session swaps it for a slower flavour
 export ECO_SWAP_SETUP_GUARD = 30
 # Hold margin at FF on paths from input ports, and the SS slew above which a register clock

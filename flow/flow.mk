@@ -45,7 +45,7 @@ flow-cts: $(FLOW_RESULTS)/6_1_cts.odb
 flow-cts-repair: $(FLOW_RESULTS)/6_cts.odb
 flow-global-route: $(FLOW_RESULTS)/7_1_global_route.odb
 flow-route: $(FLOW_RESULTS)/7_route.odb
-flow-eco: $(FLOW_RESULTS)/8_eco.odb
+flow-eco: $(FLOW_RESULTS)/8_3_eco_swap.odb
 flow-final: $(FLOW_RESULTS)/9_final.odb
 flow-gds: $(FLOW_RESULTS)/9_final.gds
 flow-views: $(FLOW_RESULTS)/9_final_slow.lib $(FLOW_RESULTS)/9_final_fast.lib $(FLOW_RESULTS)/9_final_func.sdc $(FLOW_RESULTS)/9_final_shift.sdc
@@ -101,10 +101,18 @@ $(FLOW_RESULTS)/8_1_eco.odb: $(FLOW_RESULTS)/8_0_eco.spef $(call stamp,flow/scri
 $(FLOW_RESULTS)/8_eco.odb: $(FLOW_RESULTS)/8_1_eco.odb $(call stamp,flow/scripts/eco.tcl flow/scripts/eco_lib.tcl flow/eco.mk flow/scripts/report.tcl) $(LATE_SETTINGS)
 	$(call flow_stage,eco)
 
+# Setup at SS by flavour swaps on the rerouted database, then those swaps judged for hold
+# at FF; the routing stands
+$(FLOW_RESULTS)/8_2_eco_swap.odb: $(FLOW_RESULTS)/8_eco.odb $(call stamp,flow/scripts/eco_swap_slow.tcl flow/scripts/eco_lib.tcl flow/eco.mk flow/scripts/report.tcl) $(LATE_SETTINGS)
+	$(call flow_stage,eco_swap_slow)
+
+$(FLOW_RESULTS)/8_3_eco_swap.odb: $(FLOW_RESULTS)/8_2_eco_swap.odb $(call stamp,flow/scripts/eco_swap_fast.tcl flow/scripts/eco_lib.tcl flow/eco.mk flow/scripts/report.tcl) $(LATE_SETTINGS)
+	$(call flow_stage,eco_swap_fast)
+
 # The final stage writes the database, netlist, abstract, DEF and SPEF together.
-$(FLOW_RESULTS)/9_final.odb: $(FLOW_RESULTS)/8_eco.odb $(call stamp,flow/scripts/final.tcl) $(LATE_SETTINGS)
+$(FLOW_RESULTS)/9_final.odb: $(FLOW_RESULTS)/8_3_eco_swap.odb $(call stamp,flow/scripts/final.tcl) $(LATE_SETTINGS)
 	@rm -f $@
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/final.tcl RUN_LOG_NAME_STEM=9_final FINAL_INPUT=8_eco.odb run
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/final.tcl RUN_LOG_NAME_STEM=9_final FINAL_INPUT=8_3_eco_swap.odb run
 	@test -f $@ || { echo "flow: final wrote no $@"; exit 1; }
 
 $(FLOW_RESULTS)/9_final.gds: $(FLOW_RESULTS)/9_final.odb $(call stamp,flow/scripts/stream.tcl)

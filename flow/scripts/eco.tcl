@@ -55,6 +55,13 @@ proc start_incremental {} {
     }
   }
 }
+# Electrical at FF: in run 7 the sign-off read 10 pins over the slew limit at FF (up to
+# 326.2 ps against 320 ps) behind a BUFx10 with 43 loads, which read 314.4 ps at SS, so
+# that the SS session's repair had left them.
+start_incremental
+puts "eco: [eco_split_slew_nets $block $::env(ECO_SLEW_MARGIN) eco_slew_ff] data nets split for slew"
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 5
+
 # Hold at FF: flavour swaps of cells with setup slack in hand at SS, then buffers for
 # what is left
 set slacks [dict create]

@@ -162,3 +162,206 @@ proc eco_setup_check_here {margin name} {
 proc eco_setup_check_file {slacks guard name} {
   return [expr {[dict exists $slacks $name] && [dict get $slacks $name] >= $guard}]
 }
+
+# Setup by flavour swaps on the routed database
+# A cell on a path that misses the setup margin at SS is swapped for its next faster
+# flavour (R to L, L to SL). The outline and pins stay, so the routing and the extracted
+# parasitics stand. Registers, clock gates and the clock tree's cells are left alone, since
+# a register's clock-to-output and the tree's insertion are balanced and recorded elsewhere.
+# A swap stays only if the endpoint's setup slack rises.
+proc eco_faster {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavour]} {
+    return [expr {$flavour eq "R" ? "${base}L" : "${base}SL"}]
+  }
+  return ""
+}
+
+proc eco_swappable_for_setup {name master} {
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]} { return 0 }
+  if {[regexp {^clk} $name]} { return 0 }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master]} { return 0 }
+  }
+  return 1
+}
+
+# Returns the list of swaps, each {instance old_master new_master}.
+proc eco_setup_swaps {margin} {
+  set swaps {}
+  set tried [dict create]
+  for {set round 0} {$round < 40} {incr round} {
+    # The paths are read out first, since a swap invalidates the path objects. Each
+    # path's cells are ordered by their stage delay, largest first.
+    set todo {}
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 500 \
+        -endpoint_path_count 1 -sort_by_slack] {
+      set stages {}
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+          set cell [get_cells -of_objects $pin]
+          lappend stages [list [get_full_name $cell] [expr {$arrival - $previous}]]
+        }
+        set previous $arrival
+      }
+      lappend todo [list [get_full_name [get_property $path endpoint]] \
+        [lmap stage [lsort -real -decreasing -index 1 $stages] {lindex $stage 0}]]
+    }
+    if {[llength $todo] == 0} break
+    set progress 0
+    foreach entry $todo {
+      lassign $entry endpoint cells
+      foreach name $cells {
+        set before [get_property [eco_pin $endpoint] slack_max]
+        if {$before >= $margin} break
+        set master [get_property [get_cells $name] ref_name]
+        if {[dict exists $tried "$name $master"]} continue
+        dict set tried "$name $master" 1
+        if {![eco_swappable_for_setup $name $master]} continue
+        set faster [eco_faster $master]
+        if {$faster eq "" || [get_lib_cells -quiet */$faster] eq ""} continue
+        replace_cell $name [lindex [get_lib_cells */$faster] 0]
+        if {[get_property [eco_pin $endpoint] slack_max] > $before} {
+          lappend swaps [list $name $master $faster]
+          set progress 1
+        } else {
+          replace_cell $name [lindex [get_lib_cells */$master] 0]
+        }
+      }
+    }
+    if {!$progress} break
+  }
+  return $swaps
+}
+
+# Electrical repair of data nets by the extraction
+# repair_design judges slew on its own estimates, and on the extracted routed database it
+# has none (EST-0027, wire load models): in run 7 it left a BUFx10 with 43 loads whose far
+# pins read 314.4 ps at SS and 326.2 ps at FF against 320 ps. Here the pins are taken from
+# the timing report under a limit tightened by the margin, and each net's sinks are split:
+# the half farther from the driver moves to a new cell of the driver's master, fed in
+# parallel from the driver's input when the driver is a buffer, and from the net itself
+# otherwise. A net with one sink gets a repeater halfway. It runs ahead of repair_design,
+# while every net still has its extracted parasitics. Returns the number of nets changed.
+proc eco_slew_pins {margin} {
+  # The library's limit, from the report of the worst pin
+  sta::redirect_string_begin
+  report_check_types -max_slew
+  set text [sta::redirect_string_end]
+  set limit ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*\S+\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> limit]} break
+  }
+  if {$limit eq ""} {
+    error "eco: no slew limit read from the timing report"
+  }
+  set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition $limit [current_design]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit_here slew]} {
+      error "eco: unread slew report line: $line"
+    }
+    lappend pins [list $pin $slew]
+  }
+  puts [format "eco: %d pins above %.1f ps of slew (limit %.1f ps less %s%%)" [llength $pins] \
+    [expr {$limit * (1.0 - $margin / 100.0)}] $limit $margin]
+  return $pins
+}
+
+proc eco_split_slew_nets {block margin prefix} {
+  set nets [dict create]
+  foreach entry [eco_slew_pins $margin] {
+    lassign $entry name slew
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] < $slew} {
+      dict set nets [$net getName] $slew
+    }
+  }
+  set count 0
+  dict for {name slew} $nets {
+    set net [$block findNet $name]
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    if {$driver eq "" || [llength $sinks] < 1 || [llength [$net getBTerms]] > 0} {
+      puts [format "eco: net %s at %s ps left as it is (no cell driver, or a port)" $name $slew]
+      continue
+    }
+    set inst [$driver getInst]
+    if {[llength $sinks] == 1} {
+      # One sink: a repeater halfway along the net
+      set master [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER)]
+      set new_name "${prefix}_$count"
+      set buffer [odb::dbInst_create $block $master $new_name]
+      set branch [odb::dbNet_create $block ${new_name}_net]
+      set sink [lindex $sinks 0]
+      set a [$inst getBBox]
+      set b [$sink getBBox]
+      $sink disconnect
+      $sink connect $branch
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      $buffer setLocation [expr {([$a xMin] + [$a xMax] + [$b xMin] + [$b xMax]) / 4}] \
+        [expr {([$a yMin] + [$a yMax] + [$b yMin] + [$b yMax]) / 4}]
+      $buffer setPlacementStatus PLACED
+      puts [format "eco: net %s at %s ps gets a repeater %s (%s)" $name $slew $new_name [$master getName]]
+      incr count
+      continue
+    }
+    set master [$inst getMaster]
+    set is_buffer [expr {[string match BUF* [$master getName]] && [$inst findITerm A] ne "NULL"}]
+    if {$is_buffer} {
+      set feed [[$inst findITerm A] getNet]
+    } else {
+      set feed $net
+      set master [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER)]
+    }
+    set points {}
+    foreach iterm $sinks {
+      set box [$iterm getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    set xs [lsort -integer [lmap p $points {lindex $p 0}]]
+    set ys [lsort -integer [lmap p $points {lindex $p 1}]]
+    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+    set ordered [lsort -integer -index $axis $points]
+    set box [$inst getBBox]
+    set driver_pos [expr {$axis == 0 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    set half [expr {[llength $ordered] / 2}]
+    set low [lrange $ordered 0 [expr {$half - 1}]]
+    set high [lrange $ordered $half end]
+    set moving [expr {abs($driver_pos - [lindex [lindex $low end] $axis]) > abs($driver_pos - [lindex [lindex $high 0] $axis]) ? $low : $high}]
+    set new_name "${prefix}_$count"
+    set buffer [odb::dbInst_create $block $master $new_name]
+    set branch [odb::dbNet_create $block ${new_name}_net]
+    set sx 0
+    set sy 0
+    foreach p $moving {
+      set iterm [lindex $p 2]
+      $iterm disconnect
+      $iterm connect $branch
+      set sx [expr {$sx + [lindex $p 0]}]
+      set sy [expr {$sy + [lindex $p 1]}]
+    }
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {$sx / [llength $moving]}] [expr {$sy / [llength $moving]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: net %s at %s ps split, %d of %d sinks to %s (%s)" $name $slew \
+      [llength $moving] [llength $sinks] $new_name [$master getName]]
+    incr count
+  }
+  return $count
+}

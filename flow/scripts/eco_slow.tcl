@@ -105,9 +105,11 @@ dict for {name slew} $leaf_nets {
 }
 puts "eco: $split clock leaves split"
 
-# Data nets get the resizer's electrical repair: run 6a had 17 pins at 325 ps of slew at SS
-# (limit 320 ps) behind a BUFx10 with 68 loads.
-repair_design -slew_margin 5 -cap_margin 5
+# Data nets: first split by their extracted slew (eco_lib.tcl), then the resizer's electrical
+# repair. Run 6a had 17 pins at 325 ps of slew at SS (limit 320 ps) behind a BUFx10 with 68
+# loads.
+puts "eco: [eco_split_slew_nets $block $::env(ECO_SLEW_MARGIN) eco_slew_ss] data nets split for slew"
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 5
 
 # Setup, after the clock and electrical changes
 if {[sta::time_sta_ui [sta::worst_slack_cmd "max"]] < $::env(ECO_SETUP_MARGIN)} {
