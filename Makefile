@@ -50,8 +50,6 @@ signoff: views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# The Liberty view has no arcs on the ports of the divided clocks, which are made inside
-# the block, so its port comparison is printed and kept but does not fail the target.
 own-checks:
 	status=0; \
 	scripts/scan_shift.sh $(FINAL_DATABASE) || status=1; \
@@ -60,8 +58,10 @@ own-checks:
 	scripts/idle_power.sh $(FINAL_DATABASE) $(FLOW_RESULTS)/9_final.spef || status=1; \
 	scripts/reset_check.sh || status=1; \
 	scripts/lef_check.sh $(VIEWS)/lzxd.lef || status=1; \
-	$(PYTHON) scripts/liberty_ports.py $(VIEWS)/lzxd_slow.lib > build/views/liberty_ports.txt 2>&1; \
-	cat build/views/liberty_ports.txt; \
+	for corner in slow fast; do \
+	  $(PYTHON) scripts/liberty_ports.py $(VIEWS)/lzxd_$$corner.lib > build/views/liberty_ports_$$corner.txt 2>&1 || status=1; \
+	  cat build/views/liberty_ports_$$corner.txt; \
+	done; \
 	$(MAKE) --no-print-directory flow-check CHECK_DATABASE=9_final.odb || status=1; \
 	exit $$status
 

@@ -320,9 +320,70 @@ def read_latencies(path, corner):
     return latencies, database
 
 
+# Netlist
+
+OUTPUT_PINS = {"Y", "Q", "QN", "L", "H", "GCLK", "CON", "SN"}
+INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()]*?)\s*\)")
+
+
+def idle_ports(path):
+    """Ports that no timing arc can reach: inputs that no cell reads, and outputs that a tie
+    cell drives, directly or through buffers. {port: reason}"""
+    if not path.is_file():
+        raise CheckError(f"{path}: no such netlist")
+    text = path.read_text()
+    module = re.search(r"^module\s+lzxd\b.*?^endmodule", text, re.M | re.S)
+    if not module:
+        raise CheckError(f"{path}: no module lzxd")
+    body = module.group()
+    ports = {}
+    for direction, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?([^;]+);", body, re.M):
+        for name in (item.strip() for item in names.split(",")):
+            if width:
+                high, low = (int(bit) for bit in re.findall(r"\d+", width))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+    if not ports:
+        raise CheckError(f"{path}: module lzxd declares no ports")
+    drivers = {}
+    readers = set()
+    instances = 0
+    for master, _, connections in INSTANCE.findall(body):
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        instances += 1
+        pins = {pin: net.strip() for pin, net in CONNECTION.findall(connections)}
+        outputs = [net for pin, net in pins.items() if pin in OUTPUT_PINS]
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = (master, pins.get("A"))
+            else:
+                readers.add(net)
+    if instances == 0:
+        raise CheckError(f"{path}: no cell instances read")
+    idle = {}
+    for port, direction in ports.items():
+        if direction == "input" and port not in readers:
+            idle[port] = "read by no cell"
+        elif direction == "output":
+            net = port
+            for _ in range(8):
+                master, source = drivers.get(net, ("", None))
+                if master.startswith(("TIELO", "TIEHI")):
+                    idle[port] = "driven by a tie cell"
+                    break
+                if not master.startswith("BUF") or source is None:
+                    break
+                net = source
+    return idle
+
+
 # Budgets
 
-def check_group(key, delay, clocks, latencies, pins):
+def check_group(key, delay, clocks, latencies, pins, idle):
     section, direction, patterns = key
     clock = clocks[delay["clock"]]
     latency = latencies.get(delay["clock"])
@@ -346,6 +407,10 @@ def check_group(key, delay, clocks, latencies, pins):
     else:
         arcs = [("late", max, window + latency), ("early", min, latency - delay["min"] + clock["hold"])]
     row["window"] = window
+    # A port that no path reaches has no arc; it is listed and left out of the figures.
+    row["idle"] = [name for name in members if name in idle
+                   and not any(arc in pins[name] for arc, _, _ in arcs)]
+    members = [name for name in members if name not in row["idle"]]
     row["arcs"] = sum(1 for name in members if all(arc in pins[name] for arc, _, _ in arcs))
     if row["arcs"] == 0:
         ports = members[0] if len(members) == 1 else f"any of its {len(members)} ports ({members[0]} ...)"
@@ -382,10 +447,12 @@ def main():
     parser.add_argument("--sdc", type=Path, default=Path("constraints/func.sdc"))
     parser.add_argument("--clock-reports", type=Path, default=Path("build/clock_report"),
                         help="output folder of scripts/clock_report.sh for the same database")
+    parser.add_argument("--netlist", type=Path, default=Path("build/views/lzxd.v"),
+                        help="netlist of the same database, for the ports that no path reaches")
     arguments = parser.parse_args()
 
     # Relative paths start at the repository, as in the shell scripts.
-    for name in ("liberty", "sdc", "clock_reports"):
+    for name in ("liberty", "sdc", "clock_reports", "netlist"):
         path = getattr(arguments, name)
         if not path.is_absolute():
             setattr(arguments, name, ROOT / path)
@@ -400,7 +467,8 @@ def main():
             raise CheckError(f"{arguments.liberty}: library {name} names no corner")
         clock_report = arguments.clock_reports / f"{corner}.txt"
         latencies, database = read_latencies(clock_report, corner)
-        rows = [check_group(key, delay, clocks, latencies, pins) for key, delay in delays.items()]
+        idle = idle_ports(arguments.netlist)
+        rows = [check_group(key, delay, clocks, latencies, pins, idle) for key, delay in delays.items()]
     except CheckError as error:
         print(f"LIBERTY PORTS FAIL: {error}")
         return 1
@@ -440,6 +508,9 @@ def main():
         print(f"{row['group']:<{width}} {row['clock']:<8} {row['ports']:>5} {row.get('arcs', 0):>5} {window:>7}  "
               f"{cells[0]}  {cells[1]}  {result}")
     print()
+    for row in rows:
+        for name in row.get("idle", []):
+            print(f"IDLE {row['group']}: {name} has no arc and is {idle[name]} in {arguments.netlist}")
     for row in rows:
         for problem in row["problems"]:
             print(f"MISS {row['group']}: {problem}")
