@@ -333,8 +333,9 @@ views into ``build/views``. Like every flow target it builds the variant chosen 
    * - ``lzxd.lef``
      - Abstract (``write_abstract_lef -bloat_occupied_layers``)
    * - ``lzxd_slow.lib``, ``lzxd_fast.lib``
-     - Timing model at SS and FF (``write_timing_model`` with the routed parasitics and
-       ``func.sdc``)
+     - Timing model at SS and FF, each written in a session of its own
+       (``write_timing_model`` with the routed parasitics and a copy of ``func.sdc`` without
+       its driving cells and divided clocks, see below)
    * - ``lzxd.v``
      - Netlist without the physical-only cells (fill, taps, end caps)
    * - ``lzxd.spef``
@@ -364,22 +365,46 @@ read.
      - Size against ``CORE_WIDTH``, ``CORE_HEIGHT`` and ``CORE_MARGIN``. Side and layer of
        every signal pin against the floorplan's pin table. Obstructions on M1 to M7 over the
        whole outline. Supply pins or obstructions on M8 and M9
-   * - ``scripts/liberty_ports.py build/views/lzxd_slow.lib``
+   * - ``scripts/liberty_ports.py build/views/lzxd_slow.lib`` (and ``lzxd_fast.lib``)
      - Worst setup and hold arcs of the inputs and worst clock to output of the outputs,
        per port group of ``func.sdc``, against its budget. Needs the clock report of the
-       same database for the reference latency
+       same database for the reference latency, and the views' netlist for the ports that
+       no path reaches. ``make signoff`` runs it on both views and fails with it
    * - ``scripts/clock_power_page.py --run "run N" --commit HASH``
      - Writes the page "Clock latency, skew and idle power" from the reports of
        ``scripts/clock_report.sh`` and ``scripts/idle_power.sh``, and fails on a report that
        is missing, unfinished or unreadable
 
-Two limits of the views are known. The Liberty views carry arcs only for the ports on
-``clk_core``. The ``s_axis_`` and ``s_axil_`` ports have none, because their clocks are made
-inside the block and are no pins of the view, so ``liberty_ports.py`` fails those four
-groups and the SoC must time those ports from the budget table. The abstract's obstructions
-would be the bounding box of the block's shapes rather than the die, which in run 6c left a
-0.037 um strip open along the south edge. The final stage now adds a die-sized obstruction
-while it writes the abstract, and ``lef_check.sh`` runs in ``make signoff``.
+How the Liberty views are written
+--------------------------------
+
+``flow/scripts/timing_view.tcl`` writes each view in a session that has only that corner's
+libraries loaded, because with several corners in one session the fast view takes slow
+delays. It reads a copy of ``func.sdc`` (kept as ``9_view_slow.sdc`` and ``9_view_fast.sdc``
+in the flow's results) with two changes, each checked by count:
+
+* No ``set_driving_cell``. ``write_timing_model`` counts the clock port's driving cell into
+  every arc, and the SoC's own clock driver would then be counted twice. On run 7's
+  database this moved the arcs by about 13 ps at SS.
+* No divided clocks. ``write_timing_model`` gives arcs only for clocks that enter at a port,
+  and ``clk_dec`` and ``clk_in`` are made inside the block. Without their generated clocks,
+  ``clk_core`` reaches their registers through the clock gates, which pass exactly the core
+  edges on which the divided clocks rise. The ``s_axis_`` and ``s_axil_`` arcs are therefore
+  related to ``clk_core``, at the core edge that starts the divided cycle (see "Divider
+  alignment"). The SoC times them as a multicycle of 4 (``clk_in``) or 2 (``clk_dec``) core
+  periods for setup, with hold at the same edge, or on its own copies of the divided
+  clocks with the same arcs.
+
+Seven ports have no arc, because no path reaches them: ``s_axis_tkeep[0]``,
+``s_axil_araddr[1:0]`` and ``s_axil_awaddr[1:0]`` are read by no cell (registers are
+word-addressed, and the first byte of a beat is always valid), and ``s_axil_bresp[0]`` and
+``s_axil_rresp[0]`` are driven by tie cells. ``liberty_ports.py`` lists them from the
+netlist and fails if a port without arcs is read by a cell.
+
+The abstract's obstructions would be the bounding box of the block's shapes rather than the
+die, which in run 6c left a 0.037 um strip open along the south edge. The final stage adds a
+die-sized obstruction while it writes the abstract, and ``lef_check.sh`` runs in ``make
+signoff``.
 
 What was not checked
 --------------------
