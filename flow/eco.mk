@@ -9,7 +9,7 @@ export ECO_SWAP_SETUP_MARGIN = 5
 # sign-off read 10 pins over the 320 ps limit at FF, up to 326.2 ps, which read 314.4 ps at
 # SS, where the repair had worked with 5.
 export ECO_SLEW_MARGIN = 10
-# The buffer that takes the far half of a split data net whose driver is not a buffer
+# The buffer that takes the far half of a split data net, fed from the net itself
 export ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
 # SS setup slack that a cell needs before the FF session swaps it for a slower flavour
 export ECO_SWAP_SETUP_GUARD = 30

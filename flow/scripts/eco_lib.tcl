@@ -241,9 +241,8 @@ proc eco_setup_swaps {margin} {
 # has none (EST-0027, wire load models): in run 7 it left a BUFx10 with 43 loads whose far
 # pins read 314.4 ps at SS and 326.2 ps at FF against 320 ps. Here the pins are taken from
 # the timing report under a limit tightened by the margin, and each net's sinks are split:
-# the half farther from the driver moves to a new cell of the driver's master, fed in
-# parallel from the driver's input when the driver is a buffer, and from the net itself
-# otherwise. A net with one sink gets a repeater halfway. It runs ahead of repair_design,
+# the half farther from the driver moves behind a new ECO_SPLIT_BUFFER at their centroid,
+# fed from the net itself. A net with one sink gets a repeater halfway. It runs ahead of repair_design,
 # while every net still has its extracted parasitics. Returns the number of nets changed.
 proc eco_slew_pins {margin} {
   # The library's limit, from the report of the worst pin
@@ -320,14 +319,11 @@ proc eco_split_slew_nets {block margin prefix} {
       incr count
       continue
     }
-    set master [$inst getMaster]
-    set is_buffer [expr {[string match BUF* [$master getName]] && [$inst findITerm A] ne "NULL"}]
-    if {$is_buffer} {
-      set feed [[$inst findITerm A] getNet]
-    } else {
-      set feed $net
-      set master [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER)]
-    }
+    # The new buffer is fed from the net itself. Run 8 fed a buffer driver's copy from the
+    # driver's input instead, and that net, behind an INVx1, then drove three BUFx10 and
+    # read 365.5 ps at SS in the sign-off.
+    set master [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER)]
+    set feed $net
     set points {}
     foreach iterm $sinks {
       set box [$iterm getBBox]

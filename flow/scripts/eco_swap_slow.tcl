@@ -40,3 +40,5 @@ if {![design_is_routed]} {
 write_db $::env(RESULTS_DIR)/8_2_eco_swap.odb
 set stage_name 8_2_eco_slow
 source [file dirname [info script]]/report.tcl
+# Slew at SS on the final wiring, for the log; the sign-off judges it
+report_check_types -max_slew -max_capacitance -violators
