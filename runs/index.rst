@@ -118,3 +118,13 @@ commits 5e6abb6 and 222f8eb (closing a job aborted before its START, the reset o
      - 0 router violations, sign-off drc passes
      - 8,261
      - ``run7_route.rst``
+   * - 8
+     - 83a9f55, flow of 168371b (route of 2af8694)
+     - final, sign-off (fails electrical at SS, and record and the stale slack row)
+     - +6.4
+     - 0
+     - +0.5
+     - 0
+     - 0 router violations, sign-off drc passes
+     - 8,262
+     - ``run8_route.rst``

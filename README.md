@@ -6,44 +6,44 @@ decodes one code word per 500 MHz decode cycle, copies up to 16 bytes per 1 GHz 
 through a 32 KB history, reverses the E8 call translation and sends the result on a 128-bit
 AXI4-Stream. It is implemented flat in ASAP7 as one level, `lzxd`, with twelve SRAM macros.
 
-![Final layout of flow run 7: history banks along the south edge, table macros north-west, input buffer west, NoC port east](runs/run7_route.png)
+![Final layout of flow run 8: history banks along the south edge, table macros north-west, input buffer west, NoC port east](runs/run8_route.png)
 
-**Status: Not signed off. Run 7 ended with SIGNOFF FAIL on two items, setup at SS (-14.0 ps on 20
-endpoints) and slew at FF (10 pins up to 326 ps against 320), which stand in
-`signoff/pending`; every other sign-off check and every project script of `make signoff`
-passed, and the clock targets are met: insertion 305 ps on clk_core and 294 ps on the divided
-clocks at SS against 350 and 420.** Release 1.0 is not made, because the sign-off did not
-pass.** The figures below come from flow run 7, one `make signoff` in a fresh
-clone of this repository with an empty build folder, on the RTL of commit 83a9f55 (frozen)
-and the flow of commit bedcd73 (the clone was made at commit 05c8a99; its first detailed route was stopped and the run
-went on from the tree stage at commit bedcd73, which changes only the trunk nets' rule). The run record is `runs/run7_route.rst`.
+**Status: Not signed off.** Flow run 8 met setup at SS (+6.4 ps), hold (+0.5 ps) and slew
+at FF, and every project script of `make signoff` passed, but the sign-off failed on slew
+at SS: 12 pins up to 365.5 ps against 320 ps, on one net that the run's own ECO had
+overloaded. The ECO is fixed in commit 6850d58; that fix has not been through a routed run
+in the records here. Release 1.0 is not made, because the sign-off did not pass. The
+figures below come from run 8 (`runs/run8_route.rst`): a fresh clone of commit 2af8694 with
+an empty build folder ran the flow to detailed route, and `make signoff` went on from there
+at commit 168371b, on the RTL of commit 83a9f55 (frozen).
 
 ## Targets against results
 
-| Target | Specification | Measured in run 7 | Source |
+| Target | Specification | Measured in run 8 | Source |
 |---|---|---|---|
-| Main clock | 1.0 GHz at SS, setup with 5% OCV | WNS -14.0 ps at SS on 20 of 16,444 endpoints (**missed**) | sign-off slack |
+| Main clock | 1.0 GHz at SS, setup with 5% OCV | WNS +6.4 ps at SS, both modes | sign-off slack |
 | Divided clocks | clk_dec 500 MHz, clk_in 250 MHz | no setup miss on either | sign-off slack |
-| Hold at SS, TT and FF | no violation | worst +1.4 ps, both modes | sign-off slack |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 305.0 ps clk_core, 294.3 ps clk_dec, 283.9 ps clk_in at SS; 204.7 ps at FF | `scripts/clock_report.sh` |
-| Skew within a domain | 80 ps or less | 42.6 (clk_core), 38.2 (clk_dec), 31.6 (clk_in) ps at SS; at most 39.6 ps at FF | `scripts/clock_report.sh` |
-| Skew at crossing flops | 80 ps or less | 40.5 ps worst at SS, 21.8 ps at FF | `scripts/clock_report.sh` |
-| Clock slew | 60 ps at TT | 36.9 ps worst, 0 of 7,487 pins over | sign-off clocks |
-| Slew and capacitance | Liberty and SDC limits | 10 pins over 320 ps at FF, worst 326.2 ps (**missed**) | sign-off electrical |
-| Idle power | 15% of full load or less | 5.7% (0.971 of 17.000 mW standard-cell power at TT) | `scripts/idle_power.sh` |
-| Power on the workload | not specified | 73.90 mW at TT, of which 31.6 mW in the macros during the load window | sign-off power, `scripts/idle_power.sh` |
-| SLVT share | 35% of cells or less | 9.4% (5,767 of 61,570) | `scripts/slvt_share.tcl` |
-| Outline | 40,400 to 40,800 um2 of die, 1.6:1 | 40,601.3 um2, 1.600, 52.4% at the start | sign-off goals, `scripts/check_floorplan.tcl` |
+| Hold at SS, TT and FF | no violation | worst +0.5 ps (FF), both modes | sign-off slack |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 305.8 ps clk_core, 294.5 ps clk_dec, 284.7 ps clk_in at SS; 204.9 ps at FF | `scripts/clock_report.sh` |
+| Skew within a domain | 80 ps or less | 43.3 (clk_core), 38.1 (clk_dec), 31.8 (clk_in) ps at SS; at most 39.7 ps at FF | `scripts/clock_report.sh` |
+| Skew at crossing flops | 80 ps or less | 40.7 ps worst at SS, 21.2 ps at FF | `scripts/clock_report.sh` |
+| Clock slew | 60 ps at TT | 37.3 ps worst | sign-off clocks |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over at FF; **12 pins over 320 ps at SS, worst 365.5 ps (missed)** | sign-off electrical |
+| Idle power | 15% of full load or less | 5.7% (0.971 of 17.0 mW standard-cell power at TT) | `scripts/idle_power.sh` |
+| Power on the workload | not specified | 73.90 mW at TT (macro figures from typical-only models are estimates) | sign-off power |
+| SLVT share | 35% of cells or less | 9.4% (5,766 of 61,578) | `scripts/slvt_share.tcl` |
+| Outline | 40,400 to 40,800 um2 of die, 1.6:1 | 40,601.3 um2, 1.600 | sign-off goals, `scripts/check_floorplan.tcl` |
 | Routing layers | M1 to M7 | M2 to M7, no overflow, 0 router violations | sign-off routing |
-| Static IR drop | 2.5% or less per rail | 0.63% VDD, 0.91% VSS | sign-off ir |
+| Static IR drop | 2.5% or less per rail | 0.91% worst rail | sign-off ir |
 | DRC and LVS | no class beyond a stock block's | pass | sign-off drc, lvs |
-| Cells | about 50,000 (bound 100,000) | 60,600 after synthesis, 61,570 routed | sign-off size |
-| Bench | every run passes | 12 of 12 on RTL and on the final netlist | sign-off bench, gatesim |
+| Cells | about 50,000 (bound 100,000) | 60,600 after synthesis, 61,578 routed | sign-off size |
+| Bench | every run passes | pass on RTL and on the final netlist | sign-off bench, gatesim |
 | Coverage | 90% of lines and branches | 96.1% lines, 95.6% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (4 survive, listed in `doc/verification.rst`), 20 of 20 | sign-off mutants |
-| Four-state reset check | no control output unknown after reset | 0 unknown samples in 300 cycles | `scripts/reset_check.sh` |
+| Four-state reset check | no control output unknown after reset | pass | `scripts/reset_check.sh` |
 | Scan shift | every chain shifts | 8 chains, 7,475 flops | `scripts/scan_shift.sh` |
 | Abstract | pins on their sides and layers, M1 to M9 covered | pass | `scripts/lef_check.sh` |
+| Liberty views | arcs within the port budgets | 7 of 7 groups at SS and at FF | `scripts/liberty_ports.py` |
 | Peak output rate | 16 bytes per core cycle | 16.00 | bench `test=workload` |
 
 ## What is closed and what is open
@@ -59,35 +59,38 @@ Closed:
   RTL, and the case `empty_pretree` covers it.
 - Reference model and encoder, cross-checked against `cabextract` and `wimlib`.
 - Constraints for modes `func` and `shift`, and the flow from synthesis through scan
-  stitching, the project's own clock trees, routing, the scripted ECO, fill, GDS and the
-  hand-off views, with content-stamped stages (`make` reruns a stage only when the content
-  of its inputs changes) and 8 threads pinned in every stage.
+  stitching, the project's own clock trees, routing, the scripted ECO (slew splits, setup
+  and hold repair, reroute, then setup flavour swaps on the rerouted database judged for
+  hold at FF), fill, GDS and the hand-off views, with content-stamped stages (`make` reruns
+  a stage only when the content of its inputs changes) and 8 threads pinned in every stage.
+- Setup at SS and slew at FF, both missed in run 7, met in run 8.
+- Clock targets: insertion, skew, crossings, clock slew and idle power, in runs 7 and 8.
+- Liberty views with arcs on every port that a path reaches, the divided clocks' ports
+  included (related to `clk_core`, see `doc/integration.rst`), checked against the port
+  budgets at SS and FF in `make signoff`.
 - Design reviews of the supply mesh (rows M1 to M6) and of the clock structure (rows C1 to
   C5) in `doc/design_review.rst`.
 - CI (`.ci/run`) runs the model tests, the bench with coverage and mutants, the reset
   check, and the flow through placement with its checks and the early sign-off. A fresh
-  clone of commit 05c8a99 with an empty build folder and an empty HOME passed it (6 of 6
-  steps, about 22 minutes); later commits change the clock trunks' spacing rule and records
-  only.
+  clone of commit a977675 with an empty build folder and an empty HOME passed it (6 of 6
+  steps, 1,130 s); later commits change the ECO stages, the view stage and checks, and
+  documents, none of which CI runs.
 - Hand-off: `make views` writes GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC
   of both modes to `build/views/`; the integration notes (`doc/integration.rst`) and the
-  clock and power page (`doc/clock_power.rst`) go with them.
+  clock and power page (`doc/clock_power.rst`, from run 8's reports) go with them.
 
 Open:
 
-- Setup at SS: -14.0 ps on 20 copy engine endpoints after the ECO (`lzxd:slack` in
-  `signoff/pending`). The routed design read slower than global route, and the ECO's setup
-  repair works with only 5 ps in hand.
-- Slew at FF: 10 pins up to 326.2 ps against 320 ps (`lzxd:electrical`). The ECO repairs
-  slew at SS only.
-- The Liberty views carry no arcs on the `s_axis` and `s_axil` ports, whose clocks are made
-  inside the block, so `scripts/liberty_ports.py` fails those four groups and the SoC must
-  time them from the budgets in the integration notes.
+- Slew at SS: 12 pins up to 365.5 ps against 320 ps in run 8, all on one net that the
+  ECO's slew split had given two more BUFx10 loads. Commit 6850d58 changes the split so
+  that no upstream net gains a load; `signoff/pending` is empty from that commit on, so
+  the next run passes or fails outright.
+- Hold at FF is +0.5 ps in run 8: met, with no margin of its own.
 - The kit's DRC deck flags the grid's V6 and V7 cuts under the M7 and M8 straps (review row
   M1). The sign-off's drc counts both classes among a stock block's and passes.
-- The run that counts was not a single uninterrupted run: its first detailed route was
-  stopped and it went on from the tree stage after the trunk rule changed (see run 7's
-  record). `signoff run --release` was not run.
+- Run 8 was not a single uninterrupted `make signoff`: it ran to detailed route at one
+  commit and went on at a later one that changes only the ECO, the views and documents.
+  `signoff run --release` was not run, and release 1.0 is not made.
 
 ## Layout of the repository
 
@@ -124,7 +127,7 @@ pytest. Only a SIGNOFF PASS from `signoff` counts as signed off. `scripts/setup.
 | `make flow-ci` | Synthesis through global placement with the CI checks, the early sign-off and the floorplan check |
 | `make flow-place` | The flow through detailed placement |
 | `make views` | The flow to GDS, with LEF, Liberty (slow and fast), netlist, SPEF and SDC in `build/views` |
-| `make signoff` | The whole flow, `signoff run` in full, then the project's own checks (scan shift, SLVT share, clock latency and skew, idle power, reset check, abstract check, floorplan check) and the Liberty port comparison |
+| `make signoff` | The whole flow, `signoff run` in full, then the project's own checks (scan shift, SLVT share, clock latency and skew, idle power, reset check, abstract check, Liberty port comparison at SS and FF, floorplan check) |
 | `bash .ci/run` | Everything that CI runs; the test command of this repository |
 
 The build folder `build/` may be a link to a cache folder. Every result is rebuilt from
