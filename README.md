@@ -72,9 +72,8 @@ Closed:
   C5) in `doc/design_review.rst`.
 - CI (`.ci/run`) runs the model tests, the bench with coverage and mutants, the reset
   check, and the flow through placement with its checks and the early sign-off. A fresh
-  clone of commit a977675 with an empty build folder and an empty HOME passed it (6 of 6
-  steps, 1,130 s); later commits change the ECO stages, the view stage and checks, and
-  documents, none of which CI runs.
+  clone of commit 6850d58 with an empty build folder and an empty HOME passed it (6 of 6
+  steps, 1,137 s); later commits change records and documents only.
 - Hand-off: `make views` writes GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC
   of both modes to `build/views/`; the integration notes (`doc/integration.rst`) and the
   clock and power page (`doc/clock_power.rst`, from run 8's reports) go with them.
