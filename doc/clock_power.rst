@@ -2,7 +2,7 @@ Clock latency, skew and idle power
 ==================================
 
 This page gives the clock insertion delay and skew of ``lzxd`` and its standard-cell power at
-full load and idle, measured on the final database of flow run 8 (commit 168371b,
+full load and idle, measured on the final database of flow run 9 (commit 6850d58,
 ``build/flow/results/asap7/lzxd/base/9_final.odb``). It is written by
 ``scripts/clock_power_page.py`` from the reports of ``scripts/clock_report.sh`` (``slow.txt``
 and ``fast.txt`` in ``build/clock_report``) and of ``scripts/idle_power.sh`` (``report.txt`` and
@@ -33,61 +33,61 @@ The macros' clock pins are given apart and count towards the insertion delay onl
    * - clk_core
      - SS
      - 3314
-     - 262.5
-     - 305.8
-     - 290.6
-     - 43.3
-     - 288.4 to 302.4 (8)
+     - 262.1
+     - 305.1
+     - 290.2
+     - 43.0
+     - 288.2 to 302.1 (8)
      - 350, met
      - 80, met
    * - clk_core
      - FF
      - 3314
-     - 165.1
-     - 204.9
-     - 189.7
+     - 164.9
+     - 204.6
+     - 189.5
      - 39.7
-     - 186.7 to 202.5 (8)
+     - 186.7 to 202.3 (8)
      - 350, met
      - 80, met
    * - clk_dec
      - SS
      - 3906
-     - 256.4
+     - 256.1
      - 294.5
-     - 272.3
-     - 38.1
-     - 270.9 to 292.5 (6)
+     - 272.4
+     - 38.4
+     - 270.9 to 292.6 (6)
      - 420, met
      - 80, met
    * - clk_dec
      - FF
      - 3906
-     - 162.1
-     - 186.7
+     - 161.8
+     - 186.8
      - 173.5
-     - 24.6
-     - 174.6 to 182.4 (6)
+     - 24.9
+     - 174.5 to 182.4 (6)
      - 420, met
      - 80, met
    * - clk_in
      - SS
      - 267
-     - 252.9
-     - 284.7
-     - 270.9
-     - 31.8
-     - 260.7 (1)
+     - 252.5
+     - 283.6
+     - 270.4
+     - 31.2
+     - 260.3 (1)
      - 420, met
      - 80, met
    * - clk_in
      - FF
      - 267
-     - 162.9
-     - 182.2
-     - 173.5
-     - 19.2
-     - 168.5 (1)
+     - 162.7
+     - 181.2
+     - 173.2
+     - 18.5
+     - 168.3 (1)
      - 420, met
      - 80, met
 
@@ -111,27 +111,27 @@ register. A positive difference means that the launch clock arrives later.
      - Target (ps)
    * - clk_core to clk_dec
      - 123
-     - -15.2 to 24.0
+     - -16.4 to 24.1
      - 122
-     - -10.7 to 9.9
+     - -10.9 to 10.0
      - 80, met
    * - clk_dec to clk_core
      - 164
-     - -40.7 to 16.2
+     - -41.0 to 16.5
      - 164
-     - -21.2 to 10.8
+     - -22.2 to 10.8
      - 80, met
    * - clk_core to clk_in
      - 1
-     - 5.1
+     - 5.5
      - 1
-     - -2.3
+     - -2.0
      - 80, met
    * - clk_in to clk_core
      - 2
-     - -4.6
+     - -5.0 to -4.9
      - 2
-     - 2.8 to 3.7
+     - 2.6 to 3.4
      - 80, met
 
 Latency at the clk_core pin
@@ -151,22 +151,22 @@ clocks are taken against those clocks' own means in the same way.
      - Mean at FF (ps)
      - Range at FF (ps)
    * - clk_core
-     - 290.6
-     - 262.5 to 305.8
-     - 189.7
-     - 165.1 to 204.9
+     - 290.2
+     - 262.1 to 305.1
+     - 189.5
+     - 164.9 to 204.6
    * - clk_dec
-     - 272.3
-     - 256.4 to 294.5
+     - 272.4
+     - 256.1 to 294.5
      - 173.5
-     - 162.1 to 186.7
+     - 161.8 to 186.8
    * - clk_in
-     - 270.9
-     - 252.9 to 284.7
-     - 173.5
-     - 162.9 to 182.2
+     - 270.4
+     - 252.5 to 283.6
+     - 173.2
+     - 162.7 to 181.2
 
-For ``clk_core`` the latency to balance against is this mean, 290.6 ps at SS and 189.7 ps at FF.
+For ``clk_core`` the latency to balance against is this mean, 290.2 ps at SS and 189.5 ps at FF.
 The range shows how far single registers lie from it.
 
 Idle power
@@ -195,9 +195,9 @@ run's parasitics (SPEF build/flow/results/asap7/lzxd/base/9_final.spef).
    * - Full load
      - 96.8 to 3914.8
      - 6.998
-     - 3.428
-     - 6.574
-     - 16.999
+     - 3.429
+     - 6.573
+     - 17.000
      - 31.624
    * - Idle
      - 4080.8 to 6580.8
@@ -207,6 +207,6 @@ run's parasitics (SPEF build/flow/results/asap7/lzxd/base/9_final.spef).
      - 0.971
      - 2.219
 
-Idle standard-cell power is 5.7% of full load (0.971 of 16.999 mW), so the target of 15% or less
+Idle standard-cell power is 5.7% of full load (0.971 of 17.000 mW), so the target of 15% or less
 is met. The macros are left out of the ratio. Their figures rest on the kit's typical-only SRAM
 models and are estimates.

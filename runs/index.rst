@@ -128,3 +128,13 @@ commits 5e6abb6 and 222f8eb (closing a job aborted before its START, the reset o
      - 0 router violations, sign-off drc passes
      - 8,262
      - ``run8_route.rst``
+   * - 9
+     - 83a9f55, flow of 6850d58 (route of 2af8694)
+     - final, sign-off passes (also with ``--release``)
+     - +6.1
+     - 0
+     - +1.5
+     - 0
+     - 0 router violations, sign-off drc passes
+     - 8,262
+     - ``run9_route.rst``

@@ -6,29 +6,37 @@ decodes one code word per 500 MHz decode cycle, copies up to 16 bytes per 1 GHz 
 through a 32 KB history, reverses the E8 call translation and sends the result on a 128-bit
 AXI4-Stream. It is implemented flat in ASAP7 as one level, `lzxd`, with twelve SRAM macros.
 
-![Final layout of flow run 8: history banks along the south edge, table macros north-west, input buffer west, NoC port east](runs/run8_route.png)
+![Final layout of flow run 9: history banks along the south edge, table macros north-west, input buffer west, NoC port east](runs/run9_route.png)
 
-**Status: Not signed off.** Flow run 8 met setup at SS (+6.4 ps), hold (+0.5 ps) and slew
-at FF, and every project script of `make signoff` passed, but the sign-off failed on slew
-at SS: 12 pins up to 365.5 ps against 320 ps, on one net that the run's own ECO had
-overloaded. The ECO is fixed in commit 6850d58; that fix has not been through a routed run
-in the records here. Release 1.0 is not made, because the sign-off did not pass. The
-figures below come from run 8 (`runs/run8_route.rst`): a fresh clone of commit 2af8694 with
-an empty build folder ran the flow to detailed route, and `make signoff` went on from there
-at commit 168371b, on the RTL of commit 83a9f55 (frozen).
+**Status: Signed off. Release 1.0.** Flow run 9 ended with `SIGNOFF PASS lzxd: 29 passed`
+and every project script of `make signoff` passed; `signoff run signoff/lzxd.toml
+--release` on the same build ended with the same line. The figures below come from run 9
+(`runs/run9_route.rst`), made in a fresh clone with an empty build folder: the stages to
+detailed route ran at commit 2af8694, and `make signoff` went on from the ECO at commit
+6850d58 (the flow of release 1.0), on the RTL of commit 83a9f55 (frozen).
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this README. It contains the RTL (frozen at
+83a9f55), the bench and model, the constraints of both modes, the flow of commit 6850d58
+that `make views` and `make signoff` run, the sign-off configuration with an empty pending
+list, `runs/signoff.csv` (the figures that run 9 was compared with, from run 8), the run
+records with run 9's picture, and `doc/` (specification with floorplan and clocking,
+interface, stream format, verification, design review, integration notes, and the clock and
+power page from run 9). The hand-off views are built by `make views` and not committed.
 
 ## Targets against results
 
-| Target | Specification | Measured in run 8 | Source |
+| Target | Specification | Measured in run 9 | Source |
 |---|---|---|---|
-| Main clock | 1.0 GHz at SS, setup with 5% OCV | WNS +6.4 ps at SS, both modes | sign-off slack |
+| Main clock | 1.0 GHz at SS, setup with 5% OCV | WNS +6.1 ps at SS, both modes | sign-off slack |
 | Divided clocks | clk_dec 500 MHz, clk_in 250 MHz | no setup miss on either | sign-off slack |
-| Hold at SS, TT and FF | no violation | worst +0.5 ps (FF), both modes | sign-off slack |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 305.8 ps clk_core, 294.5 ps clk_dec, 284.7 ps clk_in at SS; 204.9 ps at FF | `scripts/clock_report.sh` |
-| Skew within a domain | 80 ps or less | 43.3 (clk_core), 38.1 (clk_dec), 31.8 (clk_in) ps at SS; at most 39.7 ps at FF | `scripts/clock_report.sh` |
-| Skew at crossing flops | 80 ps or less | 40.7 ps worst at SS, 21.2 ps at FF | `scripts/clock_report.sh` |
-| Clock slew | 60 ps at TT | 37.3 ps worst | sign-off clocks |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over at FF; **12 pins over 320 ps at SS, worst 365.5 ps (missed)** | sign-off electrical |
+| Hold at SS, TT and FF | no violation | worst +1.5 ps (FF), both modes | sign-off slack |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 305.1 ps clk_core, 294.5 ps clk_dec, 283.6 ps clk_in at SS; 204.6 ps at FF | `scripts/clock_report.sh` |
+| Skew within a domain | 80 ps or less | 43.0 (clk_core), 38.4 (clk_dec), 31.2 (clk_in) ps at SS; at most 39.7 ps at FF | `scripts/clock_report.sh` |
+| Skew at crossing flops | 80 ps or less | 41.0 ps worst at SS, 22.2 ps at FF | `scripts/clock_report.sh` |
+| Clock slew | 60 ps at TT | 37.1 ps worst | sign-off clocks |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over at SS, TT and FF | sign-off electrical |
 | Idle power | 15% of full load or less | 5.7% (0.971 of 17.0 mW standard-cell power at TT) | `scripts/idle_power.sh` |
 | Power on the workload | not specified | 73.90 mW at TT (macro figures from typical-only models are estimates) | sign-off power |
 | SLVT share | 35% of cells or less | 9.4% (5,766 of 61,578) | `scripts/slvt_share.tcl` |
@@ -50,11 +58,12 @@ at commit 168371b, on the RTL of commit 83a9f55 (frozen).
 
 Closed:
 
+- Sign-off: run 9, SIGNOFF PASS with the locked limits (the outline goal included), also
+  with `--release`; `signoff/pending` is empty.
 - Full-size RTL of every unit, with `REBUILD_LANES` = 12, the review's fixes R1 to R10 and
   the later cases S1 to S4 (see `doc/design_review.rst`), and the scan output gates.
 - **RTL freeze: the RTL is frozen at commit 83a9f55** (the last commit that touches
-  `rtl/`). Any later RTL change needs a reason from a report, a review or a failing test,
-  recorded in its commit message and in `runs/`. None was needed since.
+  `rtl/`). No later RTL change was needed.
 - The empty pretree is error 2 in the interface page, the format page, the model and the
   RTL, and the case `empty_pretree` covers it.
 - Reference model and encoder, cross-checked against `cabextract` and `wimlib`.
@@ -63,8 +72,7 @@ Closed:
   and hold repair, reroute, then setup flavour swaps on the rerouted database judged for
   hold at FF), fill, GDS and the hand-off views, with content-stamped stages (`make` reruns
   a stage only when the content of its inputs changes) and 8 threads pinned in every stage.
-- Setup at SS and slew at FF, both missed in run 7, met in run 8.
-- Clock targets: insertion, skew, crossings, clock slew and idle power, in runs 7 and 8.
+- Clock targets: insertion, skew, crossings, clock slew and idle power.
 - Liberty views with arcs on every port that a path reaches, the divided clocks' ports
   included (related to `clk_core`, see `doc/integration.rst`), checked against the port
   budgets at SS and FF in `make signoff`.
@@ -76,20 +84,19 @@ Closed:
   steps, 1,137 s); later commits change records and documents only.
 - Hand-off: `make views` writes GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC
   of both modes to `build/views/`; the integration notes (`doc/integration.rst`) and the
-  clock and power page (`doc/clock_power.rst`, from run 8's reports) go with them.
+  clock and power page (`doc/clock_power.rst`, from run 9's reports) go with them.
 
 Open:
 
-- Slew at SS: 12 pins up to 365.5 ps against 320 ps in run 8, all on one net that the
-  ECO's slew split had given two more BUFx10 loads. Commit 6850d58 changes the split so
-  that no upstream net gains a load; `signoff/pending` is empty from that commit on, so
-  the next run passes or fails outright.
-- Hold at FF is +0.5 ps in run 8: met, with no margin of its own.
+- Hold at FF is +1.5 ps: met, with little margin for a top-level flat analysis.
 - The kit's DRC deck flags the grid's V6 and V7 cuts under the M7 and M8 straps (review row
   M1). The sign-off's drc counts both classes among a stock block's and passes.
-- Run 8 was not a single uninterrupted `make signoff`: it ran to detailed route at one
-  commit and went on at a later one that changes only the ECO, the views and documents.
-  `signoff run --release` was not run, and release 1.0 is not made.
+- The run that counts was not one uninterrupted `make signoff` from an empty folder: the
+  stages to detailed route ran at commit 2af8694 and the ECO onwards at commit 6850d58, in
+  one clone, after run 8 at commit 168371b in between (see `runs/run9_route.rst`). The
+  content stamps reran every stage whose inputs changed; none before the ECO did.
+- The SRAM macros have typical-only models, so every figure that involves them is an
+  estimate; the views have not been used in an SoC-level run (see the integration notes).
 
 ## Layout of the repository
 
