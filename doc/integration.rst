@@ -195,12 +195,12 @@ traced from the final database by
 .. code-block:: sh
 
    mkdir -p build/scan_chains
-   SCAN_INPUT=build/flow/results/asap7/lzxd/eco3/9_final.odb SCAN_OUTPUT=build/scan_chains \
+   SCAN_INPUT=build/flow/results/asap7/lzxd/base/9_final.odb SCAN_OUTPUT=build/scan_chains \
        openroad -no_init -no_splash -exit -threads 2 scripts/scan_chains.tcl
 
 which writes ``chains.txt`` (and a netlist) into ``SCAN_OUTPUT``. ``scripts/scan_shift.sh``
 runs the same trace, shifts a pattern through every chain in Icarus Verilog and prints the
-lengths. The table gives the chains of flow run 6c (``eco3/9_final.odb``). A chain marked
+lengths. The table gives the chains of flow run 9 (``base/9_final.odb``). A chain marked
 inverting delivers at ``scan_out`` the complement of the bit shifted in, so the tester must
 expect the complement.
 
