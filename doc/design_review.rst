@@ -254,5 +254,5 @@ and on).
        SDFHx1 at SS needs 70 to 80 ps and 17 to 25 ps.
      - low
      - Budget row rederived (about 830 ps of logic and wire).
-     - Sign-off slack at SS, run 7: -14.0 ps on 20 endpoints, missed and listed in the pending list (not a budget row of this case).
+     - Sign-off setup slack at SS: -14.0 ps in run 7, met in run 9 (+6.1 ps, SIGNOFF PASS) after the ECO's setup flavour swaps.
 

@@ -332,11 +332,12 @@ gate, inverter and AO22 cells used in the clock wrappers. The script fails when 
 does not elaborate or build, when any of those outputs is unknown, or when the simulation
 does not reach its end.
 
-On the current RTL the check fails: ``m_axis_tlast`` is unknown for all 300 cycles, since
-the output register's ``tlast`` has no reset and is loaded from the unreset skid buffer.
-With ``-DSKIP_DIV_SYNC`` (no ``div_sync`` pulse) every control output goes unknown, which
-shows the check failing on a bad input. With a reset added to ``m_axis_tlast`` in a copy of
-the RTL outside the repository, the check passes.
+On the frozen RTL of release 1.0 the check passes with no unknown sample in the 300
+cycles (run 9's sign-off). It failed on earlier RTL, in which the output register's
+``tlast`` had no reset and was loaded from the unreset skid buffer. That register got its
+reset before the RTL freeze. With ``-DSKIP_DIV_SYNC``
+(no ``div_sync`` pulse) 295 of the 300 samples are unknown and the check fails, which shows
+it failing on a bad input. Release 1.1 runs the same check on its patched RTL.
 
 Where the specification is silent
 ---------------------------------

@@ -131,10 +131,11 @@ $(FLOW_RESULTS)/9_final_%.sdc: $(FLOW_RESULTS)/9_final.odb $(call stamp,flow/scr
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/view_sdc.tcl RUN_LOG_NAME_STEM=9_sdc_$* VIEW_MODE=$* run
 	@test -f $@ || { echo "flow: no constraints view $@"; exit 1; }
 
-# Layout picture of the final database, for the run records
-flow-picture: $(FLOW_RESULTS)/9_final.odb
-	PICTURE_DATABASE=$< PICTURE_FILE=$(FLOW_REPORTS)/9_final.png QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_init -no_splash flow/scripts/picture.tcl
+# Layout picture of the final GDS, for the run records and the README. It draws the GDS
+# that is there and never starts the flow, so a missing GDS fails the target.
+flow-picture:
+	@rm -f $(FLOW_REPORTS)/9_final.png
+	$(PYTHON) scripts/layout_picture.py $(FLOW_RESULTS)/9_final.gds $(FLOW_REPORTS)/9_final.png
 	@test -f $(FLOW_REPORTS)/9_final.png || { echo "flow: no picture written"; exit 1; }
 
 # CI gate
