@@ -66,6 +66,7 @@ own-checks:
 	exit $$status
 
 include flow/flow.mk
+include flow/eco1.mk
 
 clean:
 	rm -rf build/flow build/signoff build/tb

@@ -4,6 +4,8 @@ Interface
 This page gives what an integrator or a testbench sees of ``lzxd``: its ports, clocks,
 resets, registers and the rules of a job. Wherever two requests can meet on one
 address or resource, the outcome is stated, or the order is stated to be free.
+It describes revision 1.1, which differs from revision 1.0 only in the interrupt
+(see Interrupt under Registers).
 
 Ports
 -----
@@ -134,7 +136,7 @@ its own copies of them, and ``div_sync`` aligns the block's copies to the fabric
      - out
      - 1
      - clk_core
-     - High while ``STATUS.DONE`` and ``IRQ_ENABLE.DONE`` are both set
+     - High while a ``STATUS`` bit and its ``IRQ_ENABLE`` bit are both set (see Interrupt under Registers)
 
 All AXI outputs leave flops, apart from the reset masks described below, and follow the
 AXI4-Stream and AXI4-Lite handshake rules: once valid is high, the payload holds until the
@@ -157,8 +159,10 @@ step with the fabric. For example, if ``div_sync`` is sampled high at edge 100, 
 ``div_sync`` is taken only while the block reset is asserted, or at the edge at which the
 block reset is first seen, or later in the same block reset. A ``div_sync`` that arrives while
 any domain is out of reset and that agrees with the counter changes nothing. One that
-disagrees is ignored, and ``STATUS.SYNC_MISMATCH`` is set, because moving an edge then would
-shorten a divided clock's cycle.
+disagrees is ignored, because moving an edge then would shorten a divided clock's cycle.
+It sets ``STATUS.SYNC_MISMATCH`` at the first ``clk_dec`` edge that is at least four
+``clk_core`` edges after the one at which it was sampled. With the clocks of the example
+above, a pulse sampled at edge 101 or at edge 102 sets the bit at edge 106.
 
 The ``s_axis_`` ports are timed on the block's ``clk_in`` and the ``s_axil_`` ports on its
 ``clk_dec``, so the fabric must drive and sample them on its copies of those clocks.
@@ -257,7 +261,7 @@ register uses (reads then return 0 and writes change nothing).
    * - 0x0C
      - IRQ_ENABLE
      - RW
-     - [0] DONE
+     - [0] DONE, [4] SYNC_MISMATCH (both written under byte lane 0)
    * - 0x10
      - IN_WORDS
      - R
@@ -284,7 +288,8 @@ register uses (reads then return 0 and writes change nothing).
      - R
      - 0x4C5A5844
 
-Every register resets to 0 on the block reset, apart from ID.
+Every register resets to 0 on the block reset, apart from ID. A write takes effect at the
+``clk_dec`` edge at which the block raises its ``bvalid``.
 
 ERROR codes:
 
@@ -311,12 +316,29 @@ ERROR codes:
    * - 7
      - Aborted by a domain reset
 
+Interrupt
+   ``irq`` is a flop on ``clk_core``. At every ``clk_core`` edge it takes the value of
+
+   (``STATUS.DONE`` and ``IRQ_ENABLE.DONE``) or (``STATUS.SYNC_MISMATCH`` and
+   ``IRQ_ENABLE.SYNC_MISMATCH``)
+
+   as it stood just before that edge. It therefore follows a change of a status bit or of an
+   enable one ``clk_core`` edge after the edge of the change. For example, a W1C of
+   ``SYNC_MISMATCH`` that takes effect at edge 200 lowers ``irq`` at edge 201, unless
+   ``DONE`` and its enable keep it high. The block reset is the only reset of ``irq``, so it
+   goes on following the registers through a reset of one domain alone.
+
+   In revision 1.0, bit 4 of ``IRQ_ENABLE`` reads 0 and ignores writes, and ``irq`` follows
+   ``DONE`` alone, with the same timing.
+
 Meeting requests
    A write and a read of the same register that complete at the same ``clk_dec`` edge: the
    read returns the value from before the write. The write and read channels are otherwise
    independent, and their order is free. A write of ``START`` while ``BUSY`` or ``DRAINING``
-   is ignored and sets ``START_IGNORED``. A W1C write of ``DONE`` at the edge at which the
-   hardware sets it again leaves it set. CTRL.FORMAT and OUT_SIZE are sampled at ``START``
+   is ignored and sets ``START_IGNORED``. A W1C write of ``DONE`` or ``SYNC_MISMATCH`` that
+   takes effect at the edge at which the hardware sets the bit again leaves it set. A write
+   of ``IRQ_ENABLE`` at the edge at which a status bit changes is followed by ``irq`` one
+   edge later, as for any other change. CTRL.FORMAT and OUT_SIZE are sampled at ``START``
    and may be rewritten while a job runs without effect on it.
 
 Jobs

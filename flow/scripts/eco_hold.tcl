@@ -1,0 +1,161 @@
+# Release 1.1 hold margin, second session at FF: every endpoint within ECO1_HOLD_TARGET of
+# its hold check gets the margin that a flat analysis at the SoC takes away, first by
+# flavour swaps on its path and then by a delay cell on its own input pin. A change stands
+# only where the SS session (eco_hold_slack.tcl) found the setup slack to carry it.
+set stage_input 8_4_eco_edit.odb
+set clock_tree_built 1
+set stage_corner fast
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/eco_lib.tcl
+source [file dirname [info script]]/eco_room.tcl
+
+set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+read_spef $::env(RESULTS_DIR)/8_5_eco_hold.spef
+
+# The sign-off derates net delays as well as cell delays, and a macro's typical-only view
+# by 10%, so the search here does the same.
+set_timing_derate -early 0.95 -net_delay
+foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells $macro/$macro]
+}
+set target $::env(ECO1_HOLD_TARGET)
+puts "eco: hold at FF before the margin"
+report_worst_slack -min -digits 2
+
+set slacks [dict create]
+set list [open $::env(RESULTS_DIR)/8_5_eco_hold_slack.txt]
+foreach line [split [string trim [read $list]] "\n"] {
+  dict set slacks [lindex $line 0] [lindex $line 1]
+}
+close $list
+
+# Endpoints within the target, by class
+proc hold_endpoints {target} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -slack_max $target -group_path_count 10000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    set endpoint [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    set start_clock [get_property $path startpoint_clock]
+    set end_clock [get_property $path endpoint_clock]
+    set name [get_full_name $endpoint]
+    if {[get_property $start is_port]} {
+      set class input_port
+    } elseif {[get_property $endpoint is_port]} {
+      set class output_port
+    } elseif {$start_clock ne "" && $end_clock ne "" &&
+              [get_full_name $start_clock] ne [get_full_name $end_clock]} {
+      set class crossing
+    } elseif {[regexp {/SI$} $name]} {
+      set class scan
+    } else {
+      set class register
+    }
+    lappend found [list $name [get_property $path slack] $class]
+  }
+  return $found
+}
+
+set report [open $::env(REPORTS_DIR)/8_6_eco_hold_endpoints.txt w]
+puts $report "# endpoints within $target ps of hold at FF before the margin: pin, slack (ps), class"
+set before [hold_endpoints $target]
+foreach entry $before {
+  puts $report [format "%s %.2f %s" {*}$entry]
+}
+close $report
+set classes [dict create]
+foreach entry $before {
+  dict incr classes [lindex $entry 2]
+}
+puts "eco: [llength $before] endpoints within $target ps at FF: $classes"
+
+# Swaps
+# A slower flavour on a register-to-register or crossing path, where the cell keeps
+# ECO_SWAP_SETUP_GUARD of setup slack at SS. A scan path runs from one flop's output
+# straight to the next flop's SI pin, so its only cell is the launching flop, whose
+# functional paths a swap would slow as well; scan paths get delay cells alone.
+proc eco1_swap_check {slacks guard name} {
+  set master [get_property [get_cells $name] ref_name]
+  if {[string match *DFF* $master] || [string match SDF* $master]} {
+    return 0
+  }
+  return [eco_setup_check_file $slacks $guard $name]
+}
+set fill [eco_take_fill $block]
+set swaps [eco_hold_swaps $target [list eco1_swap_check $slacks $::env(ECO_SWAP_SETUP_GUARD)]]
+puts "eco: $swaps flavour swaps for hold at FF"
+
+# Delay cells
+# One BUFx2 in the slowest flavour in front of the endpoint's pin, repeated up to three
+# times, where the pin's own setup slack at SS covers ECO1_DELAY_SETUP_COST for each.
+global_route -start_incremental
+set added {}
+set skipped {}
+foreach entry [hold_endpoints $target] {
+  lassign $entry name slack class
+  set pin [get_pins $name]
+  if {![dict exists $slacks $name]} {
+    lappend skipped [list $name no_setup_figure]
+    continue
+  }
+  set setup [dict get $slacks $name]
+  for {set count 0} {$count < 3} {incr count} {
+    if {[get_property $pin slack_min] >= $target} break
+    if {$setup < ($count + 1) * $::env(ECO1_DELAY_SETUP_COST)} {
+      lappend skipped [list $name setup_$setup]
+      break
+    }
+    set index [llength $added]
+    insert_buffer -buffer_cell $::env(ECO1_DELAY_CELL) -load_pins $pin \
+      -buffer_name eco1_hold_$index -net_name eco1_hold_${index}_net
+    lappend added [$block findInst eco1_hold_$index]
+  }
+  puts [format "eco: %s (%s) hold %.2f ps after %d delay cells" $name $class [get_property $pin slack_min] $count]
+}
+puts "eco: [llength $added] delay cells; endpoints left without: $skipped"
+
+# Placement, fill and the nets to route
+set nets [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+if {[llength $added]} {
+  eco_legalise_new $block $added
+}
+eco_put_fill $block $fill
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $nets] nets to route"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/8_6_eco_hold_congestion.rpt
+detailed_route \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -output_drc $::env(REPORTS_DIR)/8_6_eco_hold_drc.rpt \
+  -verbose 1
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+global_connect
+write_db $::env(RESULTS_DIR)/8_6_eco_hold.odb
+
+# Hold after the margin, on the new routing's extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/8_6_eco_hold.spef
+read_spef $::env(RESULTS_DIR)/8_6_eco_hold.spef
+puts "eco: hold at FF after the margin"
+report_worst_slack -min -digits 2
+set report [open $::env(REPORTS_DIR)/8_6_eco_hold_after.txt w]
+foreach entry [hold_endpoints $target] {
+  puts $report [format "%s %.2f %s" {*}$entry]
+}
+close $report
