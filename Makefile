@@ -29,40 +29,60 @@ reset-check:
 	scripts/reset_check.sh
 
 # Hand-off views
+# make views writes release 1.1's views, from the ECO's database; release 1.0's go to
+# build/views_1_0.
 VIEWS = build/views
-views: flow-gds flow-views
-	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/9_final.gds $(VIEWS)/lzxd.gds
-	cp $(FLOW_RESULTS)/9_final.lef $(VIEWS)/lzxd.lef
-	cp $(FLOW_RESULTS)/9_final.v $(VIEWS)/lzxd.v
-	cp $(FLOW_RESULTS)/9_final.spef $(VIEWS)/lzxd.spef
-	cp $(FLOW_RESULTS)/9_final_slow.lib $(VIEWS)/lzxd_slow.lib
-	cp $(FLOW_RESULTS)/9_final_fast.lib $(VIEWS)/lzxd_fast.lib
-	cp $(FLOW_RESULTS)/9_final_func.sdc $(VIEWS)/lzxd_func.sdc
-	cp $(FLOW_RESULTS)/9_final_shift.sdc $(VIEWS)/lzxd_shift.sdc
+VIEWS_1_0 = build/views_1_0
+define copy_views
+	mkdir -p $(2)
+	cp $(1)/9_final.gds $(2)/lzxd.gds
+	cp $(1)/9_final.lef $(2)/lzxd.lef
+	cp $(1)/9_final.v $(2)/lzxd.v
+	cp $(1)/9_final.spef $(2)/lzxd.spef
+	cp $(1)/9_final_slow.lib $(2)/lzxd_slow.lib
+	cp $(1)/9_final_fast.lib $(2)/lzxd_fast.lib
+	cp $(1)/9_final_func.sdc $(2)/lzxd_func.sdc
+	cp $(1)/9_final_shift.sdc $(2)/lzxd_shift.sdc
+endef
 
-# Sign-off: the whole flow, the signoff command in full, then our own checks. Every
-# check runs even after a failure, and the target fails if any did.
-FINAL_DATABASE = $(FLOW_RESULTS)/9_final.odb
-signoff: views
+.PHONY: views-1.0
+views: eco1-views
+	$(call copy_views,$(ECO1_RESULTS),$(VIEWS))
+
+views-1.0: flow-gds flow-views
+	$(call copy_views,$(FLOW_RESULTS),$(VIEWS_1_0))
+
+# Sign-off: release 1.0's database with its configuration and our own checks, then the
+# ECO's database with its own. Every check runs even after a failure, and the target fails
+# if any did.
+signoff: views-1.0 views
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D variant=$(FLOW_VARIANT) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/eco1 || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(ECO1_RESULTS) OWN_VIEWS=$(VIEWS) \
+	  OWN_DESIGN=$(ECO1)/design.json OWN_OUT=_eco1 || status=1; \
 	exit $$status
 
+# Our own checks on one final database: release 1.0's unless told otherwise
+OWN_RESULTS = $(FLOW_RESULTS)
+OWN_VIEWS = $(VIEWS_1_0)
+OWN_DESIGN = design.json
+OWN_OUT =
 own-checks:
 	status=0; \
-	scripts/scan_shift.sh $(FINAL_DATABASE) || status=1; \
-	SLVT_DATABASE=$(FINAL_DATABASE) openroad -no_init -no_splash -exit -threads 2 scripts/slvt_share.tcl || status=1; \
-	scripts/clock_report.sh $(FINAL_DATABASE) $(FLOW_RESULTS)/9_final.spef || status=1; \
-	scripts/idle_power.sh $(FINAL_DATABASE) $(FLOW_RESULTS)/9_final.spef || status=1; \
-	scripts/reset_check.sh || status=1; \
-	scripts/lef_check.sh $(VIEWS)/lzxd.lef || status=1; \
+	scripts/scan_shift.sh $(OWN_RESULTS)/9_final.odb || status=1; \
+	SLVT_DATABASE=$(OWN_RESULTS)/9_final.odb openroad -no_init -no_splash -exit -threads 2 scripts/slvt_share.tcl || status=1; \
+	CLOCK_OUT=build/clock_report$(OWN_OUT) scripts/clock_report.sh $(OWN_RESULTS)/9_final.odb $(OWN_RESULTS)/9_final.spef || status=1; \
+	POWER_OUT=build/idle_power$(OWN_OUT) scripts/idle_power.sh $(OWN_RESULTS)/9_final.odb $(OWN_RESULTS)/9_final.spef || status=1; \
+	RESET_DESIGN=$(OWN_DESIGN) scripts/reset_check.sh || status=1; \
+	LEF_CHECK_OUT=build/lef_check$(OWN_OUT) scripts/lef_check.sh $(OWN_VIEWS)/lzxd.lef || status=1; \
 	for corner in slow fast; do \
-	  $(PYTHON) scripts/liberty_ports.py $(VIEWS)/lzxd_$$corner.lib > build/views/liberty_ports_$$corner.txt 2>&1 || status=1; \
-	  cat build/views/liberty_ports_$$corner.txt; \
+	  $(PYTHON) scripts/liberty_ports.py $(OWN_VIEWS)/lzxd_$$corner.lib --netlist $(OWN_VIEWS)/lzxd.v \
+	    --clock-reports build/clock_report$(OWN_OUT) > $(OWN_VIEWS)/liberty_ports_$$corner.txt 2>&1 || status=1; \
+	  cat $(OWN_VIEWS)/liberty_ports_$$corner.txt; \
 	done; \
-	$(MAKE) --no-print-directory flow-check CHECK_DATABASE=9_final.odb || status=1; \
+	$(MAKE) --no-print-directory flow-check CHECK_DATABASE=$(abspath $(OWN_RESULTS))/9_final.odb || status=1; \
 	exit $$status
 
 include flow/flow.mk

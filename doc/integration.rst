@@ -246,6 +246,24 @@ expect the complement.
 
 The 7,475 flops take 1,640 shifts to load, 16.4 us at 100 MHz.
 
+Release 1.1 adds one flop, ``u_regs.irq_enable_mismatch`` (``IRQ_ENABLE`` bit 4, a
+``DFFHQNx1`` on the ``clk_dec_free`` tree), and leaves it out of the chains, so the chains,
+their lengths and their inversion are release 1.0's and a test program written for 1.0
+still applies. Joining the flop to a chain would have moved a chain's last flop and its
+``scan_out`` gate connection, and it would have made the ECO's placement of that chain
+tail a scan change too. The flop's two stuck-at faults are the cost: a test program can
+reach them only functionally, by writing and reading ``IRQ_ENABLE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop outside the chains
+     - Clock tree in mode ``func``
+     - Reason
+   * - ``u_regs.irq_enable_mismatch`` (release 1.1)
+     - ``clk_dec_free``
+     - added by the release 1.1 ECO; the chains stay as in release 1.0
+
 Supply
 ------
 

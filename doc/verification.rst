@@ -318,6 +318,37 @@ The result is 26 of the 30 mutants of the main draw (2 more are proved to change
 and 20 of the 20 of the control draw, in the sign-off runs of runs 6b and 6c. Before the scan output
 gates, it was 27 of 30.
 
+Release 1.1 bench
+-----------------
+
+Release 1.1's bench is release 1.0's with ``eco/release_1_1_bench.patch`` applied, and it
+runs on the patched RTL (``make eco1-bench``, and the configuration
+``signoff/lzxd_eco1.toml``). A small interrupt model in the bench, written from the interface
+page's Interrupt item, checks ``irq`` at every ``clk_core`` edge against ``STATUS.DONE``,
+``STATUS.SYNC_MISMATCH`` and both ``IRQ_ENABLE`` bits one edge earlier. The new task
+``test_irqsync`` runs in the same simulation as ``test_regs`` (``+test=regs,irqsync
++seed=10``), because the sign-off allows 12 runs and release 1.0 already has 12. It covers:
+
+- a ``div_sync`` pulse that agrees with the phase, which sets nothing;
+- a mismatch at each disagreeing phase with the enable clear, and a write of bit 4 without
+  byte lane 0, which changes nothing;
+- the enable written while the bit is set (0x11, 0x01 and 0x10), with ``irq`` following one
+  edge after the write, and a W1C that lowers it;
+- a W1C swept against the edge at which the hardware sets the bit again (the set must win
+  on at least one of the 24 attempts, and 6 of them land on that edge);
+- ``DONE`` and ``SYNC_MISMATCH`` together after a real job, cleared in each order and
+  together;
+- each domain reset alone with the enable set, twice each, with the bit set before the
+  reset and inside it;
+- the block reset at the end, which clears both enables and ``irq``.
+
+The release 1.0 checks of ``IRQ_ENABLE`` read back 0x11 after a write of all ones. The task
+fails on the frozen ``lzxd_regs.sv`` and on five wrong versions of the change, each made in
+a scratch copy: ``irq`` without the mismatch term, a W1C that wins over the set, the term one
+flop late, ``irq`` reset by ``rst_core_n`` alone, and the bit 4 enable reset by
+``rst_dec_n`` alone. The scenarios live in the bench task itself, since the bench reads its
+test streams from ``tests/cases/`` and this test needs none.
+
 Four-state reset check
 ----------------------
 

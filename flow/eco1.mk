@@ -49,7 +49,7 @@ eco1-edits: eco1-synth $(FLOW_RESULTS)/9_final.odb
 # of the stages below, whose files flow.mk then names too.
 ifneq ($(FLOW_VARIANT),$(ECO1_VARIANT))
 # The edits on release 1.0's final database, with only the changed nets routed again
-$(ECO1_RESULTS)/8_4_eco_edit.odb: $(FLOW_RESULTS)/9_final.odb $(call stamp,$(ECO1_EDITS) flow/scripts/eco_edit.tcl flow/scripts/eco_room.tcl) $(LATE_SETTINGS)
+$(ECO1_RESULTS)/8_4_eco_edit.odb: $(FLOW_RESULTS)/9_final.odb $(call stamp,$(ECO1_EDITS) flow/scripts/eco_edit.tcl flow/scripts/eco_room.tcl) $(ECO1_SETTINGS)
 	$(MAKE) --no-print-directory eco1-edits
 	@rm -f $@
 	$(ORFS_ECO1) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_edit.tcl RUN_LOG_NAME_STEM=8_4_eco_edit \
@@ -67,9 +67,20 @@ $(ECO1_RESULTS)/8_6_eco_hold.odb: $(ECO1_RESULTS)/8_5_eco_hold_slack.txt $(call 
 	$(ORFS_ECO1) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=8_6_eco_hold run
 	@test -f $@ || { echo "flow: eco_hold wrote no $@"; exit 1; }
 
-$(ECO1_RESULTS)/9_final.odb: $(ECO1_RESULTS)/8_6_eco_hold.odb $(call stamp,flow/scripts/final.tcl) $(ECO1_SETTINGS)
+# Setup at SS by flavour swaps on the rerouted database, judged for hold at FF
+$(ECO1_RESULTS)/8_7_eco_setup.odb: $(ECO1_RESULTS)/8_6_eco_hold.odb $(call stamp,flow/scripts/eco_setup.tcl flow/scripts/eco_lib.tcl) $(ECO1_SETTINGS)
 	@rm -f $@
-	$(ORFS_ECO1) RUN_SCRIPT=$(CURDIR)/flow/scripts/final.tcl RUN_LOG_NAME_STEM=9_final FINAL_INPUT=8_6_eco_hold.odb run
+	$(ORFS_ECO1) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=8_7_eco_setup run
+	@test -f $@ || { echo "flow: eco_setup wrote no $@"; exit 1; }
+
+$(ECO1_RESULTS)/8_8_eco_check.odb: $(ECO1_RESULTS)/8_7_eco_setup.odb $(call stamp,flow/scripts/eco_setup_check.tcl flow/scripts/eco_lib.tcl) $(ECO1_SETTINGS)
+	@rm -f $@
+	$(ORFS_ECO1) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_setup_check.tcl RUN_LOG_NAME_STEM=8_8_eco_check run
+	@test -f $@ || { echo "flow: eco_setup_check wrote no $@"; exit 1; }
+
+$(ECO1_RESULTS)/9_final.odb: $(ECO1_RESULTS)/8_8_eco_check.odb $(call stamp,flow/scripts/final.tcl) $(ECO1_SETTINGS)
+	@rm -f $@
+	$(ORFS_ECO1) RUN_SCRIPT=$(CURDIR)/flow/scripts/final.tcl RUN_LOG_NAME_STEM=9_final FINAL_INPUT=8_8_eco_check.odb run
 	@test -f $@ || { echo "flow: final wrote no $@"; exit 1; }
 
 $(ECO1_RESULTS)/9_final.gds: $(ECO1_RESULTS)/9_final.odb $(call stamp,flow/scripts/stream.tcl)

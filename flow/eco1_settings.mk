@@ -6,3 +6,4 @@ export ECO1_HOLD_TARGET = 7
 export ECO1_DELAY_CELL = BUFx2_ASAP7_75t_R
 # Setup that a delay cell costs at SS, including the extra wire
 export ECO1_DELAY_SETUP_COST = 40
+

@@ -23,7 +23,7 @@ set root [file normalize [file dirname [info script]]/..]
 set results $::env(CHECK_RESULTS)
 set config $root/flow/config.mk
 set start_report $::env(CHECK_REPORTS)/4_scan_area.txt
-set placed $results/$::env(CHECK_DATABASE)
+set placed [file join $results $::env(CHECK_DATABASE)]
 set sources $results/3_pdn_sources.txt
 set signoff $root/signoff/lzxd.toml
 foreach file [list $config $start_report $placed $sources $signoff] {

@@ -305,15 +305,19 @@ def main():
             return inverters[net]
         return None
 
-    def source_of(net):
-        """Copy of a new net's cone, down to nets that the old netlist has."""
+    def source_of(net, leaves_only=False):
+        """Copy of a new net's cone, down to nets that the old netlist has, or with
+        leaves_only down to registers and ports alone."""
         net = new.resolve(net)
         value = new.evaluate(net)
         if value == 0 or value == MASK:
             return ("const", "1" if value else "0")
-        found = old_source(value)
-        if found:
-            return found
+        if net in new.inputs:
+            return ("old", net)
+        if not leaves_only:
+            found = old_source(value)
+            if found:
+                return found
         driver = new.driver.get(net)
         if driver is None:
             sys.exit(f"eco_diff: net {net} has no source in the database")
@@ -326,7 +330,7 @@ def main():
             copied[cell] = gate(kind, inputs, pin)[1]
             for name, value in sorted(pins.items()):
                 if not new.is_output(kind, name):
-                    inputs[name] = source_of(value)
+                    inputs[name] = source_of(value, leaves_only)
         return ("gate", copied[cell], pin)
 
     # Literals for a rectifying gate: old nets, their complements and the added registers
@@ -420,9 +424,12 @@ def main():
                 return gate("AND2x2_ASAP7_75t_R", {"A": kept, "B": blocked}), "and"
         return source_of(new_sinks[(cell, pin)]), "cone"
 
+    # An added register's cone is copied down to registers and ports: a net of the old
+    # netlist that only the random values tie to it can differ on a rare condition, such
+    # as one register's write enable (seen in the sign-off's equivalence check).
     for name in added:
         kind, pins = new.cells[name]
-        inputs = {pin: source_of(net) for pin, net in sorted(pins.items())
+        inputs = {pin: source_of(net, leaves_only=True) for pin, net in sorted(pins.items())
                   if not new.is_output(kind, pin) and pin != "CLK"}
         gates[name] = (kind, inputs, next(pin for pin in pins if new.is_output(kind, pin)))
     edits = []

@@ -7,13 +7,15 @@ cd "$(dirname "$0")/.."
 build=build/tb/reset_check
 mkdir -p "$build"
 
-# The design's files, with the macro models ahead of them when design.json leaves them out
+# The design's files, with the macro models ahead of them when the design description
+# leaves them out. RESET_DESIGN names another description, such as a patched copy's.
+design=${RESET_DESIGN:-design.json}
 files=$(python3 -c '
-import json, pathlib
-files = json.load(open("design.json"))["files"]
+import json, pathlib, sys
+files = json.load(open(sys.argv[1]))["files"]
 models = [str(path) for path in sorted(pathlib.Path("rtl/macro_models").glob("*.sv")) if str(path) not in files]
-print(" ".join(models + files))') || {
-    echo "RESET CHECK FAIL: design.json gives no file list"
+print(" ".join(models + files))' "$design") || {
+    echo "RESET CHECK FAIL: $design gives no file list"
     exit 1
 }
 

@@ -3,7 +3,7 @@
 set -e
 export DEBIAN_FRONTEND=noninteractive
 missing=""
-for package in cabextract wimtools python3-pytest; do
+for package in cabextract wimtools python3-pytest patch; do
     dpkg -s "$package" >/dev/null 2>&1 || missing="$missing $package"
 done
 if [ -n "$missing" ]; then

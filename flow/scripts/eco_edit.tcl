@@ -1,6 +1,5 @@
 # Release 1.1 ECO: the netlist edits of the patched RTL on release 1.0's final database.
-# Every start cell stays where it is. The new cells go into the gaps that fill leaves, and
-# only the nets whose pins changed are routed again.
+# Every start cell stays where it is, and the new cells go into the gaps that fill leaves.
 set stage_input $::env(ECO_START)
 set clock_tree_built 1
 source [file dirname [info script]]/load.tcl
@@ -145,10 +144,10 @@ foreach inst $::eco_cells {
     [[$inst getMaster] getName] [$inst getLocation] [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 
-# Routing of the changed nets
-set names [lsort [dict keys $::eco_nets]]
+# Global routing of the changed nets. Their wires are made with the hold margin's, in one
+# detailed routing of the whole block (eco_hold.tcl).
 set list [open $::env(RESULTS_DIR)/8_4_eco_edit_nets.txt w]
-foreach name $names {
+foreach name [lsort [dict keys $::eco_nets]] {
   set net [dict get $::eco_nets $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -157,14 +156,7 @@ foreach name $names {
   puts $list $name
 }
 close $list
-puts "eco: [llength $::eco_cells] cells added, [llength $names] nets to route"
+puts "eco: [llength $::eco_cells] cells added, [dict size $::eco_nets] nets changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/8_4_eco_edit_congestion.rpt
-detailed_route \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -output_drc $::env(REPORTS_DIR)/8_4_eco_edit_drc.rpt \
-  -verbose 1
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
 global_connect
 write_db $::env(RESULTS_DIR)/8_4_eco_edit.odb

@@ -11,6 +11,9 @@ source [file dirname [info script]]/eco_room.tcl
 
 set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The extraction of the edited database, whose changed nets have no wires yet and count
+# with their pins alone; the ECO's own nets lie far from every endpoint below.
 read_spef $::env(RESULTS_DIR)/8_5_eco_hold.spef
 
 # The sign-off derates net delays as well as cell delays, and a macro's typical-only view
@@ -129,21 +132,8 @@ if {[llength $added]} {
   eco_legalise_new $block $added
 }
 eco_put_fill $block $fill
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $nets] nets to route"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/8_6_eco_hold_congestion.rpt
-detailed_route \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -output_drc $::env(REPORTS_DIR)/8_6_eco_hold_drc.rpt \
-  -verbose 1
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
+eco_route_all $block 8_6_eco_hold
 global_connect
 write_db $::env(RESULTS_DIR)/8_6_eco_hold.odb
 

@@ -1,0 +1,30 @@
+# Release 1.1 setup at SS on the rerouted database, by flavour swaps alone, which keep
+# every wire, as in release 1.0's ECO (eco_swap_slow.tcl)
+set stage_input 8_6_eco_hold.odb
+set clock_tree_built 1
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/eco_lib.tcl
+
+if {![design_is_routed]} {
+  error "eco: the rerouted database has unrouted nets"
+}
+read_spef $::env(RESULTS_DIR)/8_6_eco_hold.spef
+puts "eco: before the swaps at SS"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+set swaps [eco_setup_swaps $::env(ECO_SWAP_SETUP_MARGIN)]
+set list [open $::env(RESULTS_DIR)/8_7_eco_setup_swaps.txt w]
+foreach swap $swaps {
+  puts $list $swap
+}
+close $list
+puts "eco: [llength $swaps] flavour swaps for setup at SS"
+
+read_spef $::env(RESULTS_DIR)/8_6_eco_hold.spef
+puts "eco: after the swaps at SS"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+write_db $::env(RESULTS_DIR)/8_7_eco_setup.odb
