@@ -17,13 +17,10 @@ gds = "build/flow/results/asap7/lzxd/$variant/9_final.gds"
 [frozen]
 start = "build/flow/results/asap7/lzxd/base/9_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_regs.irq_enable_mismatch$_SDFFE_PP0P_",  # IRQ_ENABLE bit 4, a new sink of the clk_dec free tree
-  "eco1_cell_*",                              # gates of the edits that the patched RTL calls for
-  "eco1_hold_*",                              # delay cells of the hold margin
-]
-reason = """u_regs.irq_enable_mismatch is the register that release 1.1 adds (IRQ_ENABLE bit 4), \
-clocked from the leaf of the clk_dec free tree nearest to it. The eco1_cell_ gates are the \
-edits that scripts/eco_diff.py finds between release 1.0's and the patched RTL's netlists. \
-The eco1_hold_ cells are BUFx2 delay cells in front of scan and macro data pins that had \
-less than 7 ps of hold at FF, so that the block hands the SoC's flat timing 5 ps of margin."""
+# The only kept item that the ECO changes is the clock tree, which gains one sink. The ECO's
+# gates (eco1_cell_*) and the hold margin's delay cells (eco1_hold_*) are new cells that no
+# kept item covers, and an except name that matches no change fails the check, so they
+# are not listed.
+except = ["u_regs.irq_enable_mismatch$_SDFFE_PP0P_"]
+reason = """IRQ_ENABLE bit 4, the register that release 1.1 adds, clocked from the leaf of the \
+clk_dec free tree nearest to it"""

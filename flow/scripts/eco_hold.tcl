@@ -93,7 +93,7 @@ puts "eco: $swaps flavour swaps for hold at FF"
 # One BUFx2 in the slowest flavour in front of the endpoint's pin, repeated up to three
 # times, where the pin's own setup slack at SS covers ECO1_DELAY_SETUP_COST for each.
 global_route -start_incremental
-set added {}
+set inserted 0
 set skipped {}
 foreach entry [hold_endpoints $target] {
   lassign $entry name slack class
@@ -109,12 +109,21 @@ foreach entry [hold_endpoints $target] {
       lappend skipped [list $name setup_$setup]
       break
     }
-    set index [llength $added]
     insert_buffer -buffer_cell $::env(ECO1_DELAY_CELL) -load_pins $pin \
-      -buffer_name eco1_hold_$index -net_name eco1_hold_${index}_net
-    lappend added [$block findInst eco1_hold_$index]
+      -buffer_name eco1_hold_$inserted -net_name eco1_hold_${inserted}_net
+    incr inserted
   }
   puts [format "eco: %s (%s) hold %.2f ps after %d delay cells" $name $class [get_property $pin slack_min] $count]
+}
+# insert_buffer may add a number to the names given, so the cells are found by prefix.
+set added {}
+foreach inst [$block getInsts] {
+  if {[string match eco1_hold_* [$inst getName]]} {
+    lappend added $inst
+  }
+}
+if {[llength $added] != $inserted} {
+  error "eco: $inserted delay cells inserted, [llength $added] found"
 }
 puts "eco: [llength $added] delay cells; endpoints left without: $skipped"
 
