@@ -61,7 +61,7 @@ signoff: views-1.0 views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/eco1 || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(ECO1_RESULTS) OWN_VIEWS=$(VIEWS) \
-	  OWN_DESIGN=$(ECO1)/design.json OWN_OUT=_eco1 || status=1; \
+	  OWN_DESIGN=$(ECO1)/design.json OWN_OUT=_eco1 OWN_UNCHAINED='$(ECO1_UNCHAINED)' || status=1; \
 	exit $$status
 
 # Our own checks on one final database: release 1.0's unless told otherwise
@@ -69,6 +69,7 @@ OWN_RESULTS = $(FLOW_RESULTS)
 OWN_VIEWS = $(VIEWS_1_0)
 OWN_DESIGN = design.json
 OWN_OUT =
+OWN_UNCHAINED =
 own-checks:
 	status=0; \
 	scripts/scan_shift.sh $(OWN_RESULTS)/9_final.odb || status=1; \
@@ -82,7 +83,8 @@ own-checks:
 	    --clock-reports build/clock_report$(OWN_OUT) > $(OWN_VIEWS)/liberty_ports_$$corner.txt 2>&1 || status=1; \
 	  cat $(OWN_VIEWS)/liberty_ports_$$corner.txt; \
 	done; \
-	$(MAKE) --no-print-directory flow-check CHECK_DATABASE=$(abspath $(OWN_RESULTS))/9_final.odb || status=1; \
+	CHECK_UNCHAINED='$(OWN_UNCHAINED)' $(MAKE) --no-print-directory flow-check \
+	  CHECK_DATABASE=$(abspath $(OWN_RESULTS))/9_final.odb || status=1; \
 	exit $$status
 
 include flow/flow.mk

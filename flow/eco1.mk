@@ -12,6 +12,8 @@ ECO1_PATCHES = $(sort $(wildcard eco/release_1_1_*.patch))
 ECO1_EDITS = eco/release_1_1_edits.tcl
 ECO1_COPIED = $(wildcard design.json rtl/*.sv rtl/*/*.sv tb/*.sv model/*.py tests/cases/*)
 ECO1_CONFIG = signoff/lzxd_eco1.toml
+# The register that release 1.1 adds outside the scan chains (see the integration notes)
+ECO1_UNCHAINED = u_regs.irq_enable_mismatch*
 ECO1_DESIGN = $(CURDIR)/$(ECO1)/design.json
 ORFS_ECO1 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   FLOW_VARIANT=$(ECO1_VARIANT) DESIGN_JSON=$(ECO1_DESIGN) DONT_USE_CELLS="$(FLOW_DONT_USE)"

@@ -25,7 +25,7 @@ set config $root/flow/config.mk
 set start_report $::env(CHECK_REPORTS)/4_scan_area.txt
 set placed [file join $results $::env(CHECK_DATABASE)]
 set sources $results/3_pdn_sources.txt
-set signoff $root/signoff/lzxd.toml
+set signoff $root/signoff/lzxd_common.toml
 foreach file [list $config $start_report $placed $sources $signoff] {
   check "file [file tail $file]" [file exists $file]
 }
@@ -298,13 +298,28 @@ foreach inst [$block getInsts] {
   }
 }
 check "every scan flop in a chain" {[llength $unchained] == 0} "[llength $unchained] left: [lrange $unchained 0 3]"
+# A release ECO may add a flop outside the chains; CHECK_UNCHAINED gives a pattern for each
+# one, and a pattern that matches no plain flop fails as well.
+set allowed [expr {[info exists ::env(CHECK_UNCHAINED)] ? $::env(CHECK_UNCHAINED) : {}}]
 set plain {}
+set matched [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^DFFHQN} [[$inst getMaster] getName]] && ![string match *u_sync_* [$inst getName]]} {
-    lappend plain [$inst getName]
+    set listed 0
+    foreach pattern $allowed {
+      if {[string match $pattern [$inst getName]]} {
+        dict incr matched $pattern
+        set listed 1
+      }
+    }
+    if {!$listed} {
+      lappend plain [$inst getName]
+    }
   }
 }
-check "no plain flop outside the synchronizers" {[llength $plain] == 0} "[llength $plain]: [lrange $plain 0 3]"
+check "no plain flop outside the synchronizers and the listed ones" {[llength $plain] == 0} "[llength $plain]: [lrange $plain 0 3]"
+check "every listed flop outside the chains found" {[dict size $matched] == [llength $allowed]} \
+  "[dict size $matched] of [llength $allowed]: [dict keys $matched]"
 
 # Feed points
 # The sign-off configuration feeds the grid at the same points as the flow's own drop run.
