@@ -24,3 +24,53 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regs.irq_enable_mismatch$_SDFFE_PP0P_"]
 reason = """IRQ_ENABLE bit 4, the register that release 1.1 adds, clocked from the leaf of the \
 clk_dec free tree nearest to it"""
+
+# Release 1.1's own targets (derived in runs/run10_eco.rst)
+# Cells: the edits' 22 gates and one register, and the hold margin's 86 delay cells
+[[goal]]
+figure = "cells_added"
+max = 109
+
+# No start cell is moved or removed
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Flavour swaps: 10 for hold before the reroute and 15 after it (none for setup)
+[[goal]]
+figure = "cells_resized"
+max = 25
+
+# Nets: the 43 whose pins the edits change, and two for each delay cell
+[[goal]]
+figure = "nets_rerouted"
+max = 215
+
+# Hold margin for the SoC's flat timing, at every corner in both modes
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005

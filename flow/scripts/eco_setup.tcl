@@ -27,4 +27,20 @@ puts "eco: after the swaps at SS"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+
+# Setup slack at SS of every cell with a slower flavour, for the hold swaps at FF
+set list [open $::env(RESULTS_DIR)/8_7_eco_setup_slack.txt w]
+foreach inst [get_cells *] {
+  if {[eco_slower [get_property $inst ref_name]] eq ""} continue
+  set worst ""
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst ne ""} {
+    puts $list "[get_full_name $inst] $worst"
+  }
+}
+close $list
 write_db $::env(RESULTS_DIR)/8_7_eco_setup.odb

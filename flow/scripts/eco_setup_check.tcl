@@ -1,5 +1,7 @@
 # Release 1.1 setup swaps judged at FF: a swap that leaves any path through its cell within
-# ECO1_HOLD_TARGET of hold is undone, so that the hold margin stands
+# ECO1_HOLD_TARGET of hold is undone. Then the endpoints that the reroute brought back within
+# the target get slower flavours on their paths, the launching flop included, where the
+# cell keeps ECO_SWAP_SETUP_GUARD of setup at SS; the routing stands.
 set stage_input 8_7_eco_setup.odb
 set clock_tree_built 1
 set stage_corner fast
@@ -41,7 +43,25 @@ dict for {name old} $first {
 }
 puts "eco: [dict size $first] cells swapped at SS, $undone undone for hold at FF"
 
+# Hold swaps after the reroute
+# The reroute moved the clock and data wires of the history macros: in run 10, 17
+# endpoints came back within 7 ps of hold at FF, the worst at -0.06 ps on a wd_in pin.
+set slacks [dict create]
+set list [open $::env(RESULTS_DIR)/8_7_eco_setup_slack.txt]
+foreach line [split [string trim [read $list]] "\n"] {
+  dict set slacks [lindex $line 0] [lindex $line 1]
+}
+close $list
+set hold_swaps [eco_hold_swaps $::env(ECO1_HOLD_TARGET) [list eco_setup_check_file $slacks $::env(ECO_SWAP_SETUP_GUARD)]]
+puts "eco: $hold_swaps flavour swaps for hold at FF after the reroute"
+
 read_spef $::env(RESULTS_DIR)/8_6_eco_hold.spef
 puts "eco: hold at FF after the check"
 report_worst_slack -min -digits 2
+set report [open $::env(REPORTS_DIR)/8_8_eco_check_hold.txt w]
+foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO1_HOLD_TARGET) -group_path_count 1000 \
+    -endpoint_path_count 1 -sort_by_slack] {
+  puts $report [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+close $report
 write_db $::env(RESULTS_DIR)/8_8_eco_check.odb
