@@ -2,17 +2,18 @@ Clock latency, skew and idle power
 ==================================
 
 This page gives the clock insertion delay and skew of ``lzxd`` and its standard-cell power at
-full load and idle, measured on the final database of flow run 9 (commit 6850d58,
-``build/flow/results/asap7/lzxd/base/9_final.odb``). It is written by
+full load and idle, measured on the final database of flow run 10 (commit fc3dc84,
+``build/flow/results/asap7/lzxd/eco1/9_final.odb``). It is written by
 ``scripts/clock_power_page.py`` from the reports of ``scripts/clock_report.sh`` (``slow.txt``
-and ``fast.txt`` in ``build/clock_report``) and of ``scripts/idle_power.sh`` (``report.txt`` and
-``run.log`` in ``build/idle_power``), so a new run needs a new page rather than an edit.
+and ``fast.txt`` in ``build/clock_report_eco1``) and of ``scripts/idle_power.sh``
+(``report.txt`` and ``run.log`` in ``build/idle_power_eco1``), so a new run needs a new page
+rather than an edit.
 
 Insertion delay and skew
 ------------------------
 
 Delays run from the ``clk_core`` pin to every register clock pin, with the parasitics of the run
-(SPEF build/flow/results/asap7/lzxd/base/9_final.spef) and without the OCV derate. Each is the
+(SPEF build/flow/results/asap7/lzxd/eco1/9_final.spef) and without the OCV derate. Each is the
 mean of the early and late arrival at the pin. The divided clocks are made inside the block from
 ``clk_core``, so they are measured from the same pin. Skew is the spread over the clock's flops.
 The macros' clock pins are given apart and count towards the insertion delay only.
@@ -33,60 +34,60 @@ The macros' clock pins are given apart and count towards the insertion delay onl
    * - clk_core
      - SS
      - 3314
-     - 262.1
-     - 305.1
+     - 262.4
+     - 305.5
      - 290.2
-     - 43.0
+     - 43.2
      - 288.2 to 302.1 (8)
      - 350, met
      - 80, met
    * - clk_core
      - FF
      - 3314
-     - 164.9
-     - 204.6
+     - 165.1
+     - 205.1
      - 189.5
-     - 39.7
-     - 186.7 to 202.3 (8)
+     - 40.0
+     - 186.6 to 202.3 (8)
      - 350, met
      - 80, met
    * - clk_dec
      - SS
-     - 3906
+     - 3907
      - 256.1
-     - 294.5
+     - 294.0
      - 272.4
-     - 38.4
-     - 270.9 to 292.6 (6)
+     - 37.9
+     - 270.7 to 293.4 (6)
      - 420, met
      - 80, met
    * - clk_dec
      - FF
-     - 3906
-     - 161.8
-     - 186.8
+     - 3907
+     - 161.9
+     - 186.2
      - 173.5
-     - 24.9
-     - 174.5 to 182.4 (6)
+     - 24.3
+     - 174.4 to 183.2 (6)
      - 420, met
      - 80, met
    * - clk_in
      - SS
      - 267
-     - 252.5
-     - 283.6
-     - 270.4
-     - 31.2
-     - 260.3 (1)
+     - 252.6
+     - 283.7
+     - 270.5
+     - 31.1
+     - 260.4 (1)
      - 420, met
      - 80, met
    * - clk_in
      - FF
      - 267
-     - 162.7
-     - 181.2
+     - 162.8
+     - 181.4
      - 173.2
-     - 18.5
+     - 18.6
      - 168.3 (1)
      - 420, met
      - 80, met
@@ -111,27 +112,27 @@ register. A positive difference means that the launch clock arrives later.
      - Target (ps)
    * - clk_core to clk_dec
      - 123
-     - -16.4 to 24.1
-     - 122
-     - -10.9 to 10.0
+     - -15.8 to 24.4
+     - 123
+     - -11.0 to 10.3
      - 80, met
    * - clk_dec to clk_core
      - 164
-     - -41.0 to 16.5
+     - -40.8 to 16.8
      - 164
-     - -22.2 to 10.8
+     - -21.8 to 11.1
      - 80, met
    * - clk_core to clk_in
      - 1
-     - 5.5
+     - 5.3
      - 1
-     - -2.0
+     - -2.2
      - 80, met
    * - clk_in to clk_core
      - 2
-     - -5.0 to -4.9
+     - -4.9 to -4.7
      - 2
-     - 2.6 to 3.4
+     - 2.7 to 3.5
      - 80, met
 
 Latency at the clk_core pin
@@ -152,19 +153,19 @@ clocks are taken against those clocks' own means in the same way.
      - Range at FF (ps)
    * - clk_core
      - 290.2
-     - 262.1 to 305.1
+     - 262.4 to 305.5
      - 189.5
-     - 164.9 to 204.6
+     - 165.1 to 205.1
    * - clk_dec
      - 272.4
-     - 256.1 to 294.5
+     - 256.1 to 294.0
      - 173.5
-     - 161.8 to 186.8
+     - 161.9 to 186.2
    * - clk_in
-     - 270.4
-     - 252.5 to 283.6
+     - 270.5
+     - 252.6 to 283.7
      - 173.2
-     - 162.7 to 181.2
+     - 162.8 to 181.4
 
 For ``clk_core`` the latency to balance against is this mean, 290.2 ps at SS and 189.5 ps at FF.
 The range shows how far single registers lie from it.
@@ -180,7 +181,7 @@ sends 24,773 bytes in 1,549 beats over 3,818 core cycles, at a peak of 16.00 byt
 The idle window starts 166 ns later, once the job has finished and its registers have been read,
 and lasts 2,500 core cycles with ``clk_core`` and both dividers running and no job. Each window
 is dumped in a simulation of its own, and OpenROAD's power analysis reads the dump with the
-run's parasitics (SPEF build/flow/results/asap7/lzxd/base/9_final.spef).
+run's parasitics (SPEF build/flow/results/asap7/lzxd/eco1/9_final.spef).
 
 .. list-table::
    :header-rows: 1
@@ -195,18 +196,18 @@ run's parasitics (SPEF build/flow/results/asap7/lzxd/base/9_final.spef).
    * - Full load
      - 96.8 to 3914.8
      - 6.998
-     - 3.429
-     - 6.573
-     - 17.000
+     - 3.435
+     - 6.575
+     - 17.008
      - 31.624
    * - Idle
      - 4080.8 to 6580.8
      - 0.372
      - 0.113
      - 0.486
-     - 0.971
+     - 0.972
      - 2.219
 
-Idle standard-cell power is 5.7% of full load (0.971 of 17.000 mW), so the target of 15% or less
+Idle standard-cell power is 5.7% of full load (0.972 of 17.008 mW), so the target of 15% or less
 is met. The macros are left out of the ratio. Their figures rest on the kit's typical-only SRAM
 models and are estimates.

@@ -200,7 +200,7 @@ traced from the final database by
 
 which writes ``chains.txt`` (and a netlist) into ``SCAN_OUTPUT``. ``scripts/scan_shift.sh``
 runs the same trace, shifts a pattern through every chain in Icarus Verilog and prints the
-lengths. The table gives the chains of flow run 9 (``base/9_final.odb``). A chain marked
+lengths. The table gives the chains of flow run 9 (``base/9_final.odb``), which release 1.1 keeps. A chain marked
 inverting delivers at ``scan_out`` the complement of the bit shifted in, so the tester must
 expect the complement.
 
@@ -263,6 +263,24 @@ reach them only functionally, by writing and reading ``IRQ_ENABLE``.
    * - ``u_regs.irq_enable_mismatch`` (release 1.1)
      - ``clk_dec_free``
      - added by the release 1.1 ECO; the chains stay as in release 1.0
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one change at the ports: ``IRQ_ENABLE`` bit 4 lets
+``STATUS.SYNC_MISMATCH`` raise ``irq`` (revision 1.1 of the interface page). Its views come
+from an ECO on release 1.0's final database, so the outline, the pins, their order, the
+placement of every release 1.0 cell and the clock tree are release 1.0's, and the SoC's
+floorplan and pin planning need no change. The block has no spare cells, so the ECO is an
+all-layer change: 22 gates, one register and 86 hold delay cells were placed in the gaps
+that fill had taken, and every signal net was routed again. Timing, power and the Liberty
+views must therefore be taken from release 1.1's views, not release 1.0's.
+
+Release 1.1 also aimed to leave 5 ps of hold at every corner for the SoC's flat analysis,
+which reads hold inside the block a few picoseconds worse than the block alone. It reaches
++2.8 ps at FF (two history macro data pins, ``u_hist[2]`` ``wd_in[72]`` and ``wd_in[62]``)
+and more than 11 ps at TT and SS, so a flat analysis at FF should look at those two pins
+first.
 
 Supply
 ------
@@ -394,7 +412,7 @@ read.
        is missing, unfinished or unreadable
 
 How the Liberty views are written
---------------------------------
+---------------------------------
 
 ``flow/scripts/timing_view.tcl`` writes each view in a session that has only that corner's
 libraries loaded, because with several corners in one session the fast view takes slow

@@ -103,11 +103,6 @@ are estimates. The sign-off figures of each recorded run are in ``signoff.csv``.
      - 0 (router); sign-off routing, DRC and LVS pass
      - 8,339
      - ``run6_route.rst``
-
-Runs 1 and 2 were made on the working tree while the RTL was being committed, so their exact
-RTL was not recorded. It was close to commit 27da206 and predates the fixes in
-commits 5e6abb6 and 222f8eb (closing a job aborted before its START, the reset of
-``m_axis_tlast``, and the literal lane select).
    * - 7
      - 83a9f55, flow of bedcd73
      - final, sign-off (fails slack and electrical)
@@ -138,3 +133,20 @@ commits 5e6abb6 and 222f8eb (closing a job aborted before its START, the reset o
      - 0 router violations, sign-off drc passes
      - 8,262
      - ``run9_route.rst``
+   * - 10
+     - 83a9f55 with ``eco/release_1_1_rtl.patch``, flow of fc3dc84 (ECO on run 9's final
+       database)
+     - release 1.1 ECO to final, sign-off (fails its own goals on nets rerouted and the
+       5 ps hold margin, listed as open)
+     - +8.7
+     - 0
+     - +2.8
+     - 0
+     - 0 router violations, sign-off drc passes
+     - 8,271
+     - ``run10_eco.rst``
+
+Runs 1 and 2 were made on the working tree while the RTL was being committed, so their exact
+RTL was not recorded. It was close to commit 27da206 and predates the fixes in
+commits 5e6abb6 and 222f8eb (closing a job aborted before its START, the reset of
+``m_axis_tlast``, and the literal lane select).

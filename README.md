@@ -6,95 +6,112 @@ decodes one code word per 500 MHz decode cycle, copies up to 16 bytes per 1 GHz 
 through a 32 KB history, reverses the E8 call translation and sends the result on a 128-bit
 AXI4-Stream. It is implemented flat in ASAP7 as one level, `lzxd`, with twelve SRAM macros.
 
-![Final layout of flow run 9: history banks along the south edge, table macros north-west, input buffer west, NoC port east](runs/run9_route.png)
+![Final layout of release 1.1 (run 10), drawn from its GDS: history banks along the south edge, table macros north-west, input buffer west, NoC port east, pins marked by port group](runs/run10_eco.png)
 
-**Status: Signed off. Release 1.0.** Flow run 9 ended with `SIGNOFF PASS lzxd: 29 passed`
-and every project script of `make signoff` passed; `signoff run signoff/lzxd.toml
---release` on the same build ended with the same line. The figures below come from run 9
-(`runs/run9_route.rst`), made in a fresh clone with an empty build folder: the stages to
-detailed route ran at commit 2af8694, and `make signoff` went on from the ECO at commit
-6850d58 (the flow of release 1.0), on the RTL of commit 83a9f55 (frozen).
+**Status: Release 1.0 signed off; release 1.1 open on three of its own goals.** Release
+1.0 (commit b0a9b8a) was signed off by run 9 (`SIGNOFF PASS lzxd: 29 passed`, also with
+`--release`). Release 1.1 adds the sync-mismatch interrupt as an ECO on release 1.0's
+final database (run 10, `runs/run10_eco.rst`). Its sign-off passes every check but its own
+goals: 27,211 nets were routed again where the change needs 215, and hold at FF is +2.8 ps
+where the release aims at +5 ps. The three misses stand in `signoff/pending`, so release
+1.1 is not signed off. The figures below come from run 9 (release 1.0) and run 10
+(release 1.1), both in the same build folder: run 10's ECO stages ran at the flow of commit
+fc3dc84, and release 1.0 was signed off again there at the same commit (`SIGNOFF PASS
+lzxd: 29 passed`, every project script passed).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit that carries this README. It contains the RTL (frozen at
-83a9f55), the bench and model, the constraints of both modes, the flow of commit 6850d58
-that `make views` and `make signoff` run, the sign-off configuration with an empty pending
-list, `runs/signoff.csv` (the figures that run 9 was compared with, from run 8), the run
-records with run 9's picture, and `doc/` (specification with floorplan and clocking,
-interface, stream format, verification, design review, integration notes, and the clock and
-power page from run 9). The hand-off views are built by `make views` and not committed.
+| Release | Commit | What it is | Sign-off |
+|---|---|---|---|
+| 1.0 | b0a9b8a | RTL frozen at 83a9f55, the flow of 6850d58, the views that `make views-1.0` writes | run 9, SIGNOFF PASS |
+| 1.1 | named in the commit after it (see below) | release 1.0's database with the ECO of `eco/` and `flow/eco1.mk`: `IRQ_ENABLE` bit 4 raises `irq` on `STATUS.SYNC_MISMATCH` (interface page, revision 1.1), and 5 ps of hold margin aimed at for the SoC's flat timing | run 10, open on three goals |
+
+Release 1.0 is still built from this checkout unchanged: its RTL (`rtl/`), its flow
+stages and `signoff/lzxd.toml` are as they were, `make views-1.0` writes its views to
+`build/views_1_0/`, and `make signoff` signs it off first. Release 1.1's RTL and bench
+changes are patches in `eco/` that `make eco1-src` applies to a copy under `build/eco1/`;
+`scripts/eco_diff.py` compares release 1.0's and the patched RTL's netlists by function and
+writes the edits (`eco/release_1_1_edits.tcl`, checked again by `make`), and the stages of
+`flow/eco1.mk` apply them to release 1.0's final database: 22 gates and one register, no
+start cell moved or removed, then 86 delay cells and 25 flavour swaps for hold. The added
+register stays out of the scan chains (see the integration notes). `make views` writes
+release 1.1's views; `signoff/lzxd_eco1.toml` judges it, with a `[frozen]` table whose start
+is release 1.0's final database.
 
 ## Targets against results
 
-| Target | Specification | Measured in run 9 | Source |
-|---|---|---|---|
-| Main clock | 1.0 GHz at SS, setup with 5% OCV | WNS +6.1 ps at SS, both modes | sign-off slack |
-| Divided clocks | clk_dec 500 MHz, clk_in 250 MHz | no setup miss on either | sign-off slack |
-| Hold at SS, TT and FF | no violation | worst +1.5 ps (FF), both modes | sign-off slack |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 305.1 ps clk_core, 294.5 ps clk_dec, 283.6 ps clk_in at SS; 204.6 ps at FF | `scripts/clock_report.sh` |
-| Skew within a domain | 80 ps or less | 43.0 (clk_core), 38.4 (clk_dec), 31.2 (clk_in) ps at SS; at most 39.7 ps at FF | `scripts/clock_report.sh` |
-| Skew at crossing flops | 80 ps or less | 41.0 ps worst at SS, 22.2 ps at FF | `scripts/clock_report.sh` |
-| Clock slew | 60 ps at TT | 37.1 ps worst | sign-off clocks |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over at SS, TT and FF | sign-off electrical |
-| Idle power | 15% of full load or less | 5.7% (0.971 of 17.0 mW standard-cell power at TT) | `scripts/idle_power.sh` |
-| Power on the workload | not specified | 73.90 mW at TT (macro figures from typical-only models are estimates) | sign-off power |
-| SLVT share | 35% of cells or less | 9.4% (5,766 of 61,578) | `scripts/slvt_share.tcl` |
-| Outline | 40,400 to 40,800 um2 of die, 1.6:1 | 40,601.3 um2, 1.600 | sign-off goals, `scripts/check_floorplan.tcl` |
-| Routing layers | M1 to M7 | M2 to M7, no overflow, 0 router violations | sign-off routing |
-| Static IR drop | 2.5% or less per rail | 0.91% worst rail | sign-off ir |
-| DRC and LVS | no class beyond a stock block's | pass | sign-off drc, lvs |
-| Cells | about 50,000 (bound 100,000) | 60,600 after synthesis, 61,578 routed | sign-off size |
-| Bench | every run passes | pass on RTL and on the final netlist | sign-off bench, gatesim |
-| Coverage | 90% of lines and branches | 96.1% lines, 95.6% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (4 survive, listed in `doc/verification.rst`), 20 of 20 | sign-off mutants |
-| Four-state reset check | no control output unknown after reset | pass | `scripts/reset_check.sh` |
-| Scan shift | every chain shifts | 8 chains, 7,475 flops | `scripts/scan_shift.sh` |
-| Abstract | pins on their sides and layers, M1 to M9 covered | pass | `scripts/lef_check.sh` |
-| Liberty views | arcs within the port budgets | 7 of 7 groups at SS and at FF | `scripts/liberty_ports.py` |
-| Peak output rate | 16 bytes per core cycle | 16.00 | bench `test=workload` |
+| Target | Specification | Release 1.0 (run 9) | Release 1.1 (run 10) | Source |
+|---|---|---|---|---|
+| Main clock | 1.0 GHz at SS, setup with 5% OCV | WNS +6.1 ps | WNS +8.7 ps | sign-off slack |
+| Divided clocks | clk_dec 500 MHz, clk_in 250 MHz | no setup miss | no setup miss | sign-off slack |
+| Hold at SS, TT and FF | no violation | worst +1.5 ps (FF) | worst +2.8 ps (FF), +11.1 (TT), +17.1 (SS) | sign-off slack |
+| Hold margin for the SoC (release 1.1's goal) | +5 ps at every corner, both modes | not a goal | +2.8 ps at FF, missed (2 endpoints) | sign-off goals |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 305.1 / 294.5 / 283.6 ps at SS | 305.5 / 294.0 / 283.7 ps at SS | `scripts/clock_report.sh` |
+| Skew within a domain | 80 ps or less | 43.0 ps (SS) | 43.2 ps (SS) | `scripts/clock_report.sh` |
+| Skew at crossing flops | 80 ps or less | 41.0 ps (SS) | 40.8 ps (SS) | `scripts/clock_report.sh` |
+| Clock slew | 60 ps at TT | 37.1 ps | 36.9 ps | sign-off clocks |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over | 0 pins over | sign-off electrical |
+| Idle power | 15% of full load or less | 5.7% | 5.7% (0.972 of 17.008 mW) | `scripts/idle_power.sh` |
+| Power on the workload | not specified | 73.90 mW at TT | 73.91 mW at TT | sign-off power |
+| SLVT share | 35% of cells or less | 9.4% | 9.3% | `scripts/slvt_share.tcl` |
+| Outline | 40,400 to 40,800 um2, 1.6:1 | 40,601.3 um2, 1.600 | unchanged (frozen) | sign-off goals, frozen |
+| Routing layers | M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 router violations | sign-off routing |
+| Static IR drop | 2.5% or less per rail | 0.91% | 0.91% | sign-off ir |
+| DRC and LVS | no class beyond a stock block's | pass | pass | sign-off drc, lvs |
+| Cells | about 50,000 (bound 100,000) | 61,578 routed | 61,687 routed | sign-off size |
+| Bench | every run passes | pass on RTL and netlist | pass on the patched RTL and netlist (`test_irqsync` added) | sign-off bench, gatesim |
+| Coverage | 90% of lines and branches | 96.1%, 95.6% | 96.1%, 95.6% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | sign-off mutants |
+| Equivalence | netlist equals the synthesised RTL | pass | pass (against the patched RTL) | sign-off equiv, rtl |
+| ECO scope (release 1.1's goals) | only what the change needs | | 109 cells added, 0 removed, 0 moved, 25 resized; 27,211 nets rerouted (goal 215, missed) | sign-off frozen, goals |
+| Four-state reset check | no control output unknown | pass | pass (patched RTL) | `scripts/reset_check.sh` |
+| Scan shift | every chain shifts | 8 chains, 7,475 flops | 8 chains, 7,475 flops (1 flop outside) | `scripts/scan_shift.sh` |
+| Abstract | pins on their sides, M1 to M9 covered | pass | pass | `scripts/lef_check.sh` |
+| Liberty views | arcs within the port budgets | 7 of 7 groups, SS and FF | 7 of 7 groups, SS and FF | `scripts/liberty_ports.py` |
+| Peak output rate | 16 bytes per core cycle | 16.00 | 16.00 | bench `test=workload` |
 
 ## What is closed and what is open
 
 Closed:
 
-- Sign-off: run 9, SIGNOFF PASS with the locked limits (the outline goal included), also
-  with `--release`; `signoff/pending` is empty.
-- Full-size RTL of every unit, with `REBUILD_LANES` = 12, the review's fixes R1 to R10 and
-  the later cases S1 to S4 (see `doc/design_review.rst`), and the scan output gates.
-- **RTL freeze: the RTL is frozen at commit 83a9f55** (the last commit that touches
-  `rtl/`). No later RTL change was needed.
-- The empty pretree is error 2 in the interface page, the format page, the model and the
-  RTL, and the case `empty_pretree` covers it.
-- Reference model and encoder, cross-checked against `cabextract` and `wimlib`.
-- Constraints for modes `func` and `shift`, and the flow from synthesis through scan
-  stitching, the project's own clock trees, routing, the scripted ECO (slew splits, setup
-  and hold repair, reroute, then setup flavour swaps on the rerouted database judged for
-  hold at FF), fill, GDS and the hand-off views, with content-stamped stages (`make` reruns
-  a stage only when the content of its inputs changes) and 8 threads pinned in every stage.
-- Clock targets: insertion, skew, crossings, clock slew and idle power.
-- Liberty views with arcs on every port that a path reaches, the divided clocks' ports
-  included (related to `clk_core`, see `doc/integration.rst`), checked against the port
-  budgets at SS and FF in `make signoff`.
-- Design reviews of the supply mesh (rows M1 to M6) and of the clock structure (rows C1 to
-  C5) in `doc/design_review.rst`.
-- CI (`.ci/run`) runs the model tests, the bench with coverage and mutants, the reset
-  check, and the flow through placement with its checks and the early sign-off. A fresh
-  clone of commit 6850d58 with an empty build folder and an empty HOME passed it (6 of 6
-  steps, 1,137 s); later commits change records and documents only.
-- Hand-off: `make views` writes GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC
-  of both modes to `build/views/`; the integration notes (`doc/integration.rst`) and the
-  clock and power page (`doc/clock_power.rst`, from run 9's reports) go with them.
+- Release 1.0: run 9, SIGNOFF PASS with the locked limits, also with `--release`; signed
+  off again at the flow of commit fc3dc84 in the same build folder.
+- **RTL freeze: release 1.0's RTL is frozen at commit 83a9f55.** Release 1.1 changes it
+  only through `eco/release_1_1_rtl.patch`.
+- Release 1.1's function: `IRQ_ENABLE` bit 4 and the `irq` term, specified on the interface
+  page as revision 1.1, tested by `test_irqsync` (seen failing on the frozen RTL and on five
+  wrong versions of the change), and proved in the ECO's netlist by the sign-off's equiv and
+  rtl checks against the patched RTL.
+- Release 1.1's ECO stages: edits found by comparing the netlists, placed with every start
+  cell locked, the register on the nearest leaf of the `clk_dec` free tree, hold margin by
+  flavour swaps and delay cells, reroute, setup and hold swaps, fill, GDS and views. Its
+  sign-off passes every check but its goals; frozen passes with the added register as the
+  only exception.
+- Full-size RTL of every unit, the reference model and encoder (cross-checked against
+  `cabextract` and `wimlib`), constraints for modes `func` and `shift`, and the flow from
+  synthesis to the hand-off views with content-stamped stages and 8 threads in every stage.
+- Clock targets, idle power, the Liberty views with arcs on every port that a path reaches,
+  and the design reviews (rows M1 to M6 and C1 to C5 in `doc/design_review.rst`).
+- CI (`.ci/run`) runs the model tests, both releases' benches (release 1.0's with coverage
+  and mutants), the reset check, and the flow through placement with its checks and the
+  early sign-off. A fresh clone of commit b0b151d with an empty build folder and an empty
+  HOME passed it (7 of 7 steps, 1,411 s on a machine that was also routing); later commits
+  change the ECO stages, records and documents.
 
 Open:
 
-- Hold at FF is +1.5 ps: met, with little margin for a top-level flat analysis.
+- Release 1.1's goal on nets rerouted: 27,211 against 215. The detailed router would not
+  route only the changed nets on the routed database (see `runs/run10_eco.rst`), so the ECO
+  routes every signal net again from its guides.
+- Release 1.1's hold margin: +2.8 ps at FF in both modes against +5 ps, on two history
+  macro data pins whose paths are RVT in every cell. A second round of delay cells needs
+  another routing pass; it was not made.
+- Neither release was built by one uninterrupted `make signoff` from an empty folder in
+  this repository's records: run 9 continued across three commits in one clone, and run
+  10's ECO stages ran one by one in run 9's build folder as they were written. One such
+  run for both releases takes about five hours at 8 threads.
 - The kit's DRC deck flags the grid's V6 and V7 cuts under the M7 and M8 straps (review row
   M1). The sign-off's drc counts both classes among a stock block's and passes.
-- The run that counts was not one uninterrupted `make signoff` from an empty folder: the
-  stages to detailed route ran at commit 2af8694 and the ECO onwards at commit 6850d58, in
-  one clone, after run 8 at commit 168371b in between (see `runs/run9_route.rst`). The
-  content stamps reran every stage whose inputs changed; none before the ECO did.
 - The SRAM macros have typical-only models, so every figure that involves them is an
   estimate; the views have not been used in an SoC-level run (see the integration notes).
 
@@ -132,8 +149,10 @@ pytest. Only a SIGNOFF PASS from `signoff` counts as signed off. `scripts/setup.
 | `make reset-check` | Four-state reset simulation in Icarus |
 | `make flow-ci` | Synthesis through global placement with the CI checks, the early sign-off and the floorplan check |
 | `make flow-place` | The flow through detailed placement |
-| `make views` | The flow to GDS, with LEF, Liberty (slow and fast), netlist, SPEF and SDC in `build/views` |
-| `make signoff` | The whole flow, `signoff run` in full, then the project's own checks (scan shift, SLVT share, clock latency and skew, idle power, reset check, abstract check, Liberty port comparison at SS and FF, floorplan check) |
+| `make views` | Release 1.1: the flow and the ECO to GDS, with LEF, Liberty (slow and fast), netlist, SPEF and SDC in `build/views` |
+| `make views-1.0` | The same views of release 1.0 in `build/views_1_0` |
+| `make eco1-bench` | `signoff run signoff/lzxd_eco1.toml --only lock,design,bench` on the patched RTL |
+| `make signoff` | The whole flow and the ECO; `signoff run` in full on release 1.0 and then on release 1.1, each followed by the project's own checks (scan shift, SLVT share, clock latency and skew, idle power, reset check, abstract check, Liberty port comparison at SS and FF, floorplan check) |
 | `bash .ci/run` | Everything that CI runs; the test command of this repository |
 
 The build folder `build/` may be a link to a cache folder. Every result is rebuilt from
