@@ -152,9 +152,14 @@ which writes its rows of ``runs/signoff.csv``), tail::
             fail hold_slack_shift_FF_ns: 0.002798 (at least 0.005)
     SIGNOFF FAIL lzxd_eco1 (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
 
-The three goal misses stand in ``signoff/pending`` with their figures and causes, so a run
-of the same build gives SIGNOFF OPEN. The frozen figures against release 1.0's final
-database:
+The three goal misses then went into ``signoff/pending`` with their figures and causes,
+and a second sign-off of the same build, compared with the recorded rows, ended::
+
+    OPEN  goals        11 of 14 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF OPEN lzxd_eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+The frozen figures against release 1.0's final database:
 
 .. list-table::
    :header-rows: 1

@@ -11,10 +11,11 @@ AXI4-Stream. It is implemented flat in ASAP7 as one level, `lzxd`, with twelve S
 **Status: Release 1.0 signed off; release 1.1 open on three of its own goals.** Release
 1.0 (commit b0a9b8a) was signed off by run 9 (`SIGNOFF PASS lzxd: 29 passed`, also with
 `--release`). Release 1.1 adds the sync-mismatch interrupt as an ECO on release 1.0's
-final database (run 10, `runs/run10_eco.rst`). Its sign-off passes every check but its own
-goals: 27,211 nets were routed again where the change needs 215, and hold at FF is +2.8 ps
-where the release aims at +5 ps. The three misses stand in `signoff/pending`, so release
-1.1 is not signed off. The figures below come from run 9 (release 1.0) and run 10
+final database (run 10, `runs/run10_eco.rst`). Its sign-off ended `SIGNOFF OPEN lzxd_eco1
+(not signed off): 29 passed; open: goals`: every check passes but its own goals, since
+27,211 nets were routed again where the change needs 215, and hold at FF is +2.8 ps where
+the release aims at +5 ps. The three misses stand in `signoff/pending`, so release 1.1 is
+not signed off. The figures below come from run 9 (release 1.0) and run 10
 (release 1.1), both in the same build folder: run 10's ECO stages ran at the flow of commit
 fc3dc84, and release 1.0 was signed off again there at the same commit (`SIGNOFF PASS
 lzxd: 29 passed`, every project script passed).
