@@ -132,8 +132,19 @@ endpoints under 5 ps::
     u_copy_engine.u_hist[2].u_macro/wd_in[62] 4.05
 
 Both paths run from an RVT flop through an RVT inverter and an RVT buffer to the macro, so
-no cell has a slower flavour, and a delay cell needs another routing pass. That is the
-third attempt, and it was not made in this run.
+no cell has a slower flavour, and a delay cell needs another routing pass.
+
+A third attempt put delay cells after the reroute (a scratch stage on the swapped
+database, not in the flow): two BUFx2 in front of ``wd_in[72]`` and one each in front of
+``wd_in[62]`` and two scan pins, which brought all four to 8.0 ps or more on the placed
+estimate, and routed only their nets, with every other net's guides cleared and the fill
+taken out until the final stage. The router again stopped at the same untouched pin
+(DRT-1231 on ``staged_line[10]/SE``), and with that pin's net routed as well it reported
+violations away from the change (153 at 30% of its first pass over the die), as in the
+first routing attempt. The stage was stopped there, and run 10's database stands with
++2.8 ps. A further reroute of the whole block would move the macros' wires again, so the
+next attempt should leave the history macros' data pins more margin before the reroute
+(for example 12 ps, which the reroute's shift of up to 7 ps would still leave above 5).
 
 Results
 -------

@@ -105,8 +105,10 @@ Open:
   route only the changed nets on the routed database (see `runs/run10_eco.rst`), so the ECO
   routes every signal net again from its guides.
 - Release 1.1's hold margin: +2.8 ps at FF in both modes against +5 ps, on two history
-  macro data pins whose paths are RVT in every cell. A second round of delay cells needs
-  another routing pass; it was not made.
+  macro data pins whose paths are RVT in every cell, after three attempts (delay cells and
+  swaps before the reroute, swaps after it, and delay cells after it with only their nets
+  routed, which the router could not route cleanly). The next attempt is more margin on the
+  macro data pins before the reroute.
 - Neither release was built by one uninterrupted `make signoff` from an empty folder in
   this repository's records: run 9 continued across three commits in one clone, and run
   10's ECO stages ran one by one in run 9's build folder as they were written. One such
