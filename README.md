@@ -25,7 +25,7 @@ lzxd: 29 passed`, every project script passed).
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
 | 1.0 | b0a9b8a | RTL frozen at 83a9f55, the flow of 6850d58, the views that `make views-1.0` writes | run 9, SIGNOFF PASS |
-| 1.1 | named in the commit after it (see below) | release 1.0's database with the ECO of `eco/` and `flow/eco1.mk`: `IRQ_ENABLE` bit 4 raises `irq` on `STATUS.SYNC_MISMATCH` (interface page, revision 1.1), and 5 ps of hold margin aimed at for the SoC's flat timing | run 10, open on three goals |
+| 1.1 | e4d5a6c | release 1.0's database with the ECO of `eco/` and `flow/eco1.mk`: `IRQ_ENABLE` bit 4 raises `irq` on `STATUS.SYNC_MISMATCH` (interface page, revision 1.1), and 5 ps of hold margin aimed at for the SoC's flat timing | run 10, open on three goals |
 
 Release 1.0 is still built from this checkout unchanged: its RTL (`rtl/`), its flow
 stages and `signoff/lzxd.toml` are as they were, `make views-1.0` writes its views to
@@ -95,9 +95,9 @@ Closed:
   and the design reviews (rows M1 to M6 and C1 to C5 in `doc/design_review.rst`).
 - CI (`.ci/run`) runs the model tests, both releases' benches (release 1.0's with coverage
   and mutants), the reset check, and the flow through placement with its checks and the
-  early sign-off. A fresh clone of commit b0b151d with an empty build folder and an empty
-  HOME passed it (7 of 7 steps, 1,411 s on a machine that was also routing); later commits
-  change the ECO stages, records and documents.
+  early sign-off. A fresh clone of commit e4d5a6c (release 1.1) with an empty build folder
+  and an empty HOME passed it (7 of 7 steps, 1,230 s); later commits change the README
+  only.
 
 Open:
 
