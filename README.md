@@ -17,8 +17,9 @@ final database (run 10, `runs/run10_eco.rst`). Its sign-off ended `SIGNOFF OPEN 
 the release aims at +5 ps. The three misses stand in `signoff/pending`, so release 1.1 is
 not signed off. The figures below come from run 9 (release 1.0) and run 10
 (release 1.1), both in the same build folder: run 10's ECO stages ran at the flow of commit
-fc3dc84, and release 1.0 was signed off again there at the same commit (`SIGNOFF PASS
-lzxd: 29 passed`, every project script passed).
+fc3dc84, and release 1.0 was signed off again in that folder with its configuration split
+into `signoff/lzxd.toml` and `signoff/lzxd_common.toml` (`SIGNOFF PASS lzxd: 29 passed`,
+every project script passed).
 
 ## Releases
 
@@ -27,8 +28,9 @@ lzxd: 29 passed`, every project script passed).
 | 1.0 | b0a9b8a | RTL frozen at 83a9f55, the flow of 6850d58, the views that `make views-1.0` writes | run 9, SIGNOFF PASS |
 | 1.1 | e4d5a6c | release 1.0's database with the ECO of `eco/` and `flow/eco1.mk`: `IRQ_ENABLE` bit 4 raises `irq` on `STATUS.SYNC_MISMATCH` (interface page, revision 1.1), and 5 ps of hold margin aimed at for the SoC's flat timing | run 10, open on three goals |
 
-Release 1.0 is still built from this checkout unchanged: its RTL (`rtl/`), its flow
-stages and `signoff/lzxd.toml` are as they were, `make views-1.0` writes its views to
+Release 1.0 is still built from this checkout unchanged: its RTL (`rtl/`) and its flow
+stages are as they were, `signoff/lzxd.toml` judges it as before (with the settings that
+both releases share in `signoff/lzxd_common.toml`), `make views-1.0` writes its views to
 `build/views_1_0/`, and `make signoff` signs it off first. Release 1.1's RTL and bench
 changes are patches in `eco/` that `make eco1-src` applies to a copy under `build/eco1/`;
 `scripts/eco_diff.py` compares release 1.0's and the patched RTL's netlists by function and
@@ -76,7 +78,7 @@ is release 1.0's final database.
 Closed:
 
 - Release 1.0: run 9, SIGNOFF PASS with the locked limits, also with `--release`; signed
-  off again at the flow of commit fc3dc84 in the same build folder.
+  off again in the same build folder with the split configuration.
 - **RTL freeze: release 1.0's RTL is frozen at commit 83a9f55.** Release 1.1 changes it
   only through `eco/release_1_1_rtl.patch`.
 - Release 1.1's function: `IRQ_ENABLE` bit 4 and the `irq` term, specified on the interface
