@@ -7,3 +7,25 @@ export ECO1_DELAY_CELL = BUFx2_ASAP7_75t_R
 # Setup that a delay cell costs at SS, including the extra wire
 export ECO1_DELAY_SETUP_COST = 40
 
+# Routing of the hold margin's stage: "all" takes every signal wire off and routes the block
+# from its guides, as in run 10, which is release 1.1; "changed" routes only the changed
+# nets and keeps every other wire of release 1.0, and adds the hold top-up on the routed
+# database (stage 8_9). The second did not close in run 11: the router left corner-spacing
+# violations against the held wires, and the passes of check and reroute had not cleared
+# them when the run was stopped (runs/run11_eco.rst). Change it here, so that the stamps see it.
+export ECO1_ROUTE = all
+
+# Detailed routing of the changed nets alone (eco_route_changed.tcl): rounds of the
+# scratch session, each of so many router iterations. A round that leaves violations
+# against held nets releases them to the next; on release 1.0's database eight delay-cell
+# outputs met release 1.0's M2 wires over their pins, and the router held at those eight
+# shorts from its fourth iteration on.
+export ECO_ROUTE_ROUNDS = 3
+export ECO_ROUTE_ROUND_ITERATIONS = 8
+# Rounds of the hold top-up on the routed database (eco_hold_topup.tcl)
+export ECO1_TOPUP_ROUNDS = 3
+# Passes of routing and the router's own check (eco_route_changed.tcl), and the width of
+# the check's strips in um: a strip of 40 um by the die's height took 20 GB and under a
+# minute, where the whole die at once ran out of memory (48 GB)
+export ECO_ROUTE_PASSES = 4
+export ECO_CHECK_STRIP = 40

@@ -144,8 +144,8 @@ foreach inst $::eco_cells {
     [[$inst getMaster] getName] [$inst getLocation] [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 
-# Global routing of the changed nets. Their wires are made with the hold margin's, in one
-# detailed routing of the whole block (eco_hold.tcl).
+# Global routing of the changed nets. Their wires are made with the hold margin's, in the
+# detailed routing that ECO1_ROUTE selects (eco_hold.tcl).
 set list [open $::env(RESULTS_DIR)/8_4_eco_edit_nets.txt w]
 foreach name [lsort [dict keys $::eco_nets]] {
   set net [dict get $::eco_nets $name]

@@ -8,6 +8,8 @@ set stage_corner fast
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/eco_lib.tcl
 source [file dirname [info script]]/eco_room.tcl
+source [file dirname [info script]]/eco_route_changed.tcl
+source [file dirname [info script]]/eco_hold_cells.tcl
 
 set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -33,36 +35,9 @@ foreach line [split [string trim [read $list]] "\n"] {
 }
 close $list
 
-# Endpoints within the target, by class
-proc hold_endpoints {target} {
-  set found {}
-  foreach path [find_timing_paths -path_delay min -slack_max $target -group_path_count 10000 \
-      -endpoint_path_count 1 -sort_by_slack] {
-    set endpoint [get_property $path endpoint]
-    set start [get_property $path startpoint]
-    set start_clock [get_property $path startpoint_clock]
-    set end_clock [get_property $path endpoint_clock]
-    set name [get_full_name $endpoint]
-    if {[get_property $start is_port]} {
-      set class input_port
-    } elseif {[get_property $endpoint is_port]} {
-      set class output_port
-    } elseif {$start_clock ne "" && $end_clock ne "" &&
-              [get_full_name $start_clock] ne [get_full_name $end_clock]} {
-      set class crossing
-    } elseif {[regexp {/SI$} $name]} {
-      set class scan
-    } else {
-      set class register
-    }
-    lappend found [list $name [get_property $path slack] $class]
-  }
-  return $found
-}
-
 set report [open $::env(REPORTS_DIR)/8_6_eco_hold_endpoints.txt w]
 puts $report "# endpoints within $target ps of hold at FF before the margin: pin, slack (ps), class"
-set before [hold_endpoints $target]
+set before [eco_hold_endpoints $target]
 foreach entry $before {
   puts $report [format "%s %.2f %s" {*}$entry]
 }
@@ -90,59 +65,36 @@ set swaps [eco_hold_swaps $target [list eco1_swap_check $slacks $::env(ECO_SWAP_
 puts "eco: $swaps flavour swaps for hold at FF"
 
 # Delay cells
-# One BUFx2 in the slowest flavour in front of the endpoint's pin, repeated up to three
-# times, where the pin's own setup slack at SS covers ECO1_DELAY_SETUP_COST for each.
 global_route -start_incremental
-set inserted 0
-set skipped {}
-foreach entry [hold_endpoints $target] {
-  lassign $entry name slack class
-  set pin [get_pins $name]
-  if {![dict exists $slacks $name]} {
-    lappend skipped [list $name no_setup_figure]
-    continue
-  }
-  set setup [dict get $slacks $name]
-  for {set count 0} {$count < 3} {incr count} {
-    if {[get_property $pin slack_min] >= $target} break
-    if {$setup < ($count + 1) * $::env(ECO1_DELAY_SETUP_COST)} {
-      lappend skipped [list $name setup_$setup]
-      break
-    }
-    insert_buffer -buffer_cell $::env(ECO1_DELAY_CELL) -load_pins $pin \
-      -buffer_name eco1_hold_$inserted -net_name eco1_hold_${inserted}_net
-    incr inserted
-  }
-  puts [format "eco: %s (%s) hold %.2f ps after %d delay cells" $name $class [get_property $pin slack_min] $count]
-}
-# insert_buffer may add a number to the names given, so the cells are found by prefix.
-set added {}
-foreach inst [$block getInsts] {
-  if {[string match eco1_hold_* [$inst getName]]} {
-    lappend added $inst
-  }
-}
-if {[llength $added] != $inserted} {
-  error "eco: $inserted delay cells inserted, [llength $added] found"
-}
+lassign [eco_hold_delay_cells $target $slacks eco1_hold] added skipped
 puts "eco: [llength $added] delay cells; endpoints left without: $skipped"
 
-# Placement, fill and the nets to route
+# Placement, fill and the nets to route: those that the edits changed (eco_edit.tcl) and
+# both nets of each delay cell
 set nets [dict create]
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
+set list [open $::env(RESULTS_DIR)/8_4_eco_edit_nets.txt]
+foreach name [split [string trim [read $list]] "\n"] {
+  dict set nets $name 1
+}
+close $list
+foreach name [eco_cell_nets $added] {
+  dict set nets $name 1
 }
 if {[llength $added]} {
   eco_legalise_new $block $added
 }
 eco_put_fill $block $fill
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/8_6_eco_hold_congestion.rpt
-eco_route_all $block 8_6_eco_hold
+# ECO1_ROUTE (eco1_settings.mk): "all" routes every signal net again from its guides
+# (eco_room.tcl), "changed" routes the changed nets alone (eco_route_changed.tcl).
+if {$::env(ECO1_ROUTE) eq "changed"} {
+  puts "eco: [dict size $nets] nets to route: [llength $added] delay cells, the rest from the edits"
+  eco_route_changed $block [dict keys $nets] 8_6_eco_hold
+} elseif {$::env(ECO1_ROUTE) eq "all"} {
+  eco_route_all $block 8_6_eco_hold
+} else {
+  error "eco: ECO1_ROUTE is $::env(ECO1_ROUTE), not all or changed"
+}
 global_connect
 write_db $::env(RESULTS_DIR)/8_6_eco_hold.odb
 
@@ -154,7 +106,7 @@ read_spef $::env(RESULTS_DIR)/8_6_eco_hold.spef
 puts "eco: hold at FF after the margin"
 report_worst_slack -min -digits 2
 set report [open $::env(REPORTS_DIR)/8_6_eco_hold_after.txt w]
-foreach entry [hold_endpoints $target] {
+foreach entry [eco_hold_endpoints $target] {
   puts $report [format "%s %.2f %s" {*}$entry]
 }
 close $report

@@ -1,4 +1,4 @@
-# Release 1.1 setup at SS on the rerouted database, by flavour swaps alone, which keep
+# Release 1.1 setup at SS on the routed database, by flavour swaps alone, which keep
 # every wire, as in release 1.0's ECO (eco_swap_slow.tcl)
 set stage_input 8_6_eco_hold.odb
 set clock_tree_built 1
@@ -6,7 +6,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/eco_lib.tcl
 
 if {![design_is_routed]} {
-  error "eco: the rerouted database has unrouted nets"
+  error "eco: the routed database has unrouted nets"
 }
 read_spef $::env(RESULTS_DIR)/8_6_eco_hold.spef
 puts "eco: before the swaps at SS"
@@ -28,7 +28,8 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# Setup slack at SS of every cell with a slower flavour, for the hold swaps at FF
+# Setup slack at SS of every cell with a slower flavour, for the hold swaps at FF, and of
+# every register and macro input pin, for the hold top-up's delay cells
 set list [open $::env(RESULTS_DIR)/8_7_eco_setup_slack.txt w]
 foreach inst [get_cells *] {
   if {[eco_slower [get_property $inst ref_name]] eq ""} continue
@@ -40,6 +41,12 @@ foreach inst [get_cells *] {
   }
   if {$worst ne ""} {
     puts $list "[get_full_name $inst] $worst"
+  }
+}
+foreach pin [all_registers -data_pins] {
+  set slack [get_property $pin slack_max]
+  if {$slack ne "" && $slack ne "INF"} {
+    puts $list "[get_full_name $pin] $slack"
   }
 }
 close $list

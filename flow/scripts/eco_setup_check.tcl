@@ -1,7 +1,7 @@
 # Release 1.1 setup swaps judged at FF: a swap that leaves any path through its cell within
-# ECO1_HOLD_TARGET of hold is undone. Then the endpoints that the reroute brought back within
-# the target get slower flavours on their paths, the launching flop included, where the
-# cell keeps ECO_SWAP_SETUP_GUARD of setup at SS; the routing stands.
+# ECO1_HOLD_TARGET of hold is undone. Then the endpoints that the routing brought back
+# within the target get slower flavours on their paths, the launching flop included, where
+# the cell keeps ECO_SWAP_SETUP_GUARD of setup at SS; the routing stands.
 set stage_input 8_7_eco_setup.odb
 set clock_tree_built 1
 set stage_corner fast
@@ -43,9 +43,12 @@ dict for {name old} $first {
 }
 puts "eco: [dict size $first] cells swapped at SS, $undone undone for hold at FF"
 
-# Hold swaps after the reroute
-# The reroute moved the clock and data wires of the history macros: in run 10, 17
-# endpoints came back within 7 ps of hold at FF, the worst at -0.06 ps on a wd_in pin.
+# Hold swaps after the routing
+# The routing moves the history macros' data wires: in run 10, which routed every net
+# again, 17 endpoints came back within 7 ps of hold at FF, the worst at -0.06 ps on a wd_in
+# pin. Routing only the changed nets (run 11) still changes the nets that a delay cell in
+# front of one bank's data pin is split from, and with them the delay to the other banks
+# and their neighbours' coupling: 8 data pins came back within 7 ps, the worst at +0.43 ps.
 set slacks [dict create]
 set list [open $::env(RESULTS_DIR)/8_7_eco_setup_slack.txt]
 foreach line [split [string trim [read $list]] "\n"] {
@@ -53,7 +56,7 @@ foreach line [split [string trim [read $list]] "\n"] {
 }
 close $list
 set hold_swaps [eco_hold_swaps $::env(ECO1_HOLD_TARGET) [list eco_setup_check_file $slacks $::env(ECO_SWAP_SETUP_GUARD)]]
-puts "eco: $hold_swaps flavour swaps for hold at FF after the reroute"
+puts "eco: $hold_swaps flavour swaps for hold at FF after the routing"
 
 read_spef $::env(RESULTS_DIR)/8_6_eco_hold.spef
 puts "eco: hold at FF after the check"
