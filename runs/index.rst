@@ -145,6 +145,18 @@ are estimates. The sign-off figures of each recorded run are in ``signoff.csv``.
      - 0 router violations, sign-off drc passes
      - 8,271
      - ``run10_eco.rst``
+   * - 11
+     - 83a9f55 with ``eco/release_1_1_rtl.patch``, working tree of the commit that records
+       it (ECO on run 9's final database, ``ECO1_ROUTE = changed``)
+     - ECO with only the changed nets routed, to final and sign-off; stopped while its
+       passes of check and reroute had not converged (not a release)
+     - +6.0
+     - 0
+     - +7.0
+     - 0
+     - sign-off routing and drc fail on 32 corner-spacing violations
+     - 8,271
+     - ``run11_eco.rst``
 
 Runs 1 and 2 were made on the working tree while the RTL was being committed, so their exact
 RTL was not recorded. It was close to commit 27da206 and predates the fixes in

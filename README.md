@@ -19,7 +19,11 @@ not signed off. The figures below come from run 9 (release 1.0) and run 10
 (release 1.1), both in the same build folder: run 10's ECO stages ran at the flow of commit
 fc3dc84, and release 1.0 was signed off again in that folder with its configuration split
 into `signoff/lzxd.toml` and `signoff/lzxd_common.toml` (`SIGNOFF PASS lzxd: 29 passed`,
-every project script passed).
+every project script passed). Run 11 (`runs/run11_eco.rst`) tried release 1.1's ECO again
+with only the changed nets routed: it met the goals (217 nets, +7.0 ps of hold at FF) but
+failed the sign-off's routing and drc checks on 32 corner-spacing violations between new
+and kept wires, and was stopped before its passes of check and reroute cleared them. It is
+not a release; the flow builds release 1.1 as run 10 did by default.
 
 ## Releases
 
@@ -105,12 +109,23 @@ Open:
 
 - Release 1.1's goal on nets rerouted: 27,211 against 215. The detailed router would not
   route only the changed nets on the routed database (see `runs/run10_eco.rst`), so the ECO
-  routes every signal net again from its guides.
+  routes every signal net again from its guides. Run 11 routed the changed nets alone in a
+  scratch session with every other net held as special wires (`ECO1_ROUTE = changed` in
+  `flow/eco1_settings.mk`, `flow/scripts/eco_route_changed.tcl`): 217 nets, but the router
+  does not keep the corner-spacing rules against special wires, and the passes of its own
+  check and reroute found 24, 16 and then 20 nets in violation, so they were not
+  converging. The next step is to give the scratch router the held wires in a form whose rules
+  it keeps.
 - Release 1.1's hold margin: +2.8 ps at FF in both modes against +5 ps, on two history
   macro data pins whose paths are RVT in every cell, after three attempts (delay cells and
   swaps before the reroute, swaps after it, and delay cells after it with only their nets
-  routed, which the router could not route cleanly). The next attempt is more margin on the
-  macro data pins before the reroute.
+  routed, which the router could not route cleanly). Run 11's top-up stage on the routed
+  database (`flow/scripts/eco_hold_topup.tcl`, 7 delay cells in two rounds) reached +7.0 ps
+  at FF in the sign-off, but only together with run 11's routing, which did not close.
+- The flow's scripts changed after release 1.1 (commit e4d5a6c): the routing choice, the
+  top-up stage and the check passes were added, with `ECO1_ROUTE = all` as the default,
+  whose path is run 10's (the delay-cell procedures moved to their own file unchanged).
+  The ECO stages have not been run again at that default.
 - Neither release was built by one uninterrupted `make signoff` from an empty folder in
   this repository's records: run 9 continued across three commits in one clone, and run
   10's ECO stages ran one by one in run 9's build folder as they were written. One such
