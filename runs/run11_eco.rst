@@ -16,9 +16,14 @@ routing of run 11 is the setting ``ECO1_ROUTE = changed``.
 
 Release 1.0's stages came from run 9's build folder through the content stamps (none
 reran). The ECO stages ran in the same folder, 8 threads in every stage and ``-j 8`` for
-the sign-off, from the working tree as the scripts were written, in four rounds of stages
-8_4 to 9_final; the scripts as committed are those of the last round, with the default
-switched back to ``all``.
+the sign-off, from the working tree as the scripts were written. The stages from 8_4 on
+ran five times: the first stopped in its routing at eight router shorts, before rounds
+existed; the second reached the views, and its sign-off was stopped once lvs and drc had
+failed (patches and the register short, below); the third was stopped in its top-up when
+it released 198 held nets, since the test counted a net's wires over the pins of its own
+cells; the fourth reached the views and was signed off in full (below); the fifth, with
+the check passes, was stopped in its routing. The scripts as committed are those of the
+fifth, with the default switched back to ``all``.
 
 .. image:: run11_eco.png
 
