@@ -205,10 +205,14 @@ What failed or went unchecked
 - The routing of the changed nets alone did not reach a database without router
   violations; run 11 is not a release, and its goal figures (+7.0 ps at FF, 217 nets) are
   not release 1.1's. Release 1.1 stays open on its three goals as run 10 left it.
-- The default of ``ECO1_ROUTE`` was switched back to ``all`` after the run. The
-  stages were not run again with that default; the scripts' path for ``all`` differs from
-  run 10's only in that the delay-cell procedures moved to ``eco_hold_cells.tcl`` unchanged,
-  the setup stage writes the register pins' setup slack as well, and comments.
+- The default of ``ECO1_ROUTE`` was switched back to ``all`` after the run. The scripts'
+  path for ``all`` differs from run 10's only in that the delay-cell procedures moved to
+  ``eco_hold_cells.tcl`` unchanged, the setup stage writes the register pins' setup slack
+  as well, and comments. At commit f9f226d the stages from 8_4 on ran again at that
+  default in the same folder and rebuilt run 10: router violations 18,683, 2,484, 1,702,
+  33, 3, 3, 0, hold at FF -0.06 ps after the reroute, 15 swaps, and the sign-off ended
+  ``SIGNOFF OPEN lzxd_eco1 (not signed off): 29 passed; open: goals`` with ``record 22 of
+  22``. The project's own checks were not run again on that database.
 - The test that releases held nets over a new cell takes the cell's whole outline on each
   layer where it has shapes, so it can release nets that do not touch those shapes.
 - No uninterrupted ``make signoff`` from an empty folder was run.

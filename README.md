@@ -125,7 +125,11 @@ Open:
 - The flow's scripts changed after release 1.1 (commit e4d5a6c): the routing choice, the
   top-up stage and the check passes were added, with `ECO1_ROUTE = all` as the default,
   whose path is run 10's (the delay-cell procedures moved to their own file unchanged).
-  The ECO stages have not been run again at that default.
+  At commit f9f226d, the ECO stages from 8_4 on ran again at that default in run 9's build
+  folder (79 minutes) and rebuilt run 10: the same router passes (18,683 to 0 violations),
+  the same 15 swaps after them, and `SIGNOFF OPEN lzxd_eco1 (not signed off): 29 passed;
+  open: goals` with `record 22 of 22` against run 10's figures. Our own checks were not run
+  again on that database.
 - Neither release was built by one uninterrupted `make signoff` from an empty folder in
   this repository's records: run 9 continued across three commits in one clone, and run
   10's ECO stages ran one by one in run 9's build folder as they were written. One such
