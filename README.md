@@ -101,9 +101,9 @@ Closed:
   and the design reviews (rows M1 to M6 and C1 to C5 in `doc/design_review.rst`).
 - CI (`.ci/run`) runs the model tests, both releases' benches (release 1.0's with coverage
   and mutants), the reset check, and the flow through placement with its checks and the
-  early sign-off. A fresh clone of commit e4d5a6c (release 1.1) with an empty build folder
-  and an empty HOME passed it (7 of 7 steps, 1,230 s); later commits change the README
-  only.
+  early sign-off. A fresh clone of commit da3d59d with an empty build folder and an empty
+  HOME passed it (7 of 7 steps, 1,330 s, on 7 cores beside a flow run); the later commits
+  change the run 11 record and the README only.
 
 Open:
 
