@@ -9,11 +9,19 @@ export ECO1_DELAY_SETUP_COST = 40
 
 # Routing of the hold margin's stage: "all" takes every signal wire off and routes the block
 # from its guides, as in run 10, which is release 1.1; "changed" routes only the changed
-# nets and keeps every other wire of release 1.0, and adds the hold top-up on the routed
-# database (stage 8_9). The second did not close in run 11: the router left corner-spacing
-# violations against the held wires, and the passes of check and reroute had not cleared
-# them when the run was stopped (runs/run11_eco.rst). Change it here, so that the stamps see it.
+# nets in a scratch session with every other net held as special wires, which did not
+# close in run 11: the router left corner-spacing violations against the held wires, and
+# the passes of check and reroute had not cleared them when the run was stopped
+# (runs/run11_eco.rst); "incremental" routes only the changed nets on the database itself,
+# in the router's incremental mode, every other net a regular net with its wires, which
+# did not close in run 13: pins of untouched nets without an access point restarted the
+# routing twice, and it was stopped (runs/run13_eco.rst). "changed" and "incremental" add
+# the hold top-up on the routed database (stage 8_9). Change it here, so that the stamps
+# see it.
 export ECO1_ROUTE = all
+# Router runs of the incremental routing: a run that stops at pins without an access point
+# (DRT-1231) takes their nets' wires off, and the router runs again
+export ECO_ROUTE_ACCESS_ATTEMPTS = 4
 
 # Detailed routing of the changed nets alone (eco_route_changed.tcl): rounds of the
 # scratch session, each of so many router iterations. A round that leaves violations

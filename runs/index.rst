@@ -157,6 +157,19 @@ are estimates. The sign-off figures of each recorded run are in ``signoff.csv``.
      - sign-off routing and drc fail on 32 corner-spacing violations
      - 8,271
      - ``run11_eco.rst``
+   * - 13
+     - 83a9f55 with ``eco/release_1_1_rtl.patch``, working tree of the commit that records
+       it (ECO on run 9's final database, ``ECO1_ROUTE = incremental``)
+     - the hold stage's routing of the changed nets in the router's incremental mode;
+       stopped after two restarts at pins without an access point and an out-of-memory end
+       (not a release)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 422 router violations after the second iteration of the second attempt
+     - not reached
+     - ``run13_eco.rst``
 
 Runs 1 and 2 were made on the working tree while the RTL was being committed, so their exact
 RTL was not recorded. It was close to commit 27da206 and predates the fixes in

@@ -1,9 +1,9 @@
 # Release 1.1 hold margin, top-up on the routed database at FF: the endpoints that the
 # routing of the changed nets and the swaps left within ECO1_HOLD_TARGET get delay cells,
-# and only their nets are routed (eco_route_changed.tcl). Routing a delay cell's nets
-# changes the wires of the net that it was split from, and with them the coupling of
-# their neighbours, so the stage repeats on each new extraction, up to ECO1_TOPUP_ROUNDS
-# rounds.
+# and only their nets are routed (eco_route_changed.tcl or eco_route_incremental.tcl, as
+# ECO1_ROUTE says). Routing a delay cell's nets changes the wires of the net that it was
+# split from, and with them the coupling of their neighbours, so the stage repeats on each
+# new extraction, up to ECO1_TOPUP_ROUNDS rounds.
 set stage_input 8_8_eco_check.odb
 set ::eco_topup_dir [file dirname [file normalize [info script]]]
 set clock_tree_built 1
@@ -12,6 +12,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/eco_lib.tcl
 source [file dirname [info script]]/eco_room.tcl
 source [file dirname [info script]]/eco_route_changed.tcl
+source [file dirname [info script]]/eco_route_incremental.tcl
 source [file dirname [info script]]/eco_hold_cells.tcl
 
 set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -86,10 +87,20 @@ for {set round 1} {1} {incr round} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/8_9_eco_topup_congestion.rpt
   if {[llength $added] == 0} break
   incr total [llength $added]
-  eco_route_changed $block $nets 8_9_eco_topup_$round
+  if {$::env(ECO1_ROUTE) eq "incremental"} {
+    eco_route_incremental $block $nets 8_9_eco_topup_$round
+  } else {
+    eco_route_changed $block $nets 8_9_eco_topup_$round
+  }
   global_connect
 }
 close $report
 puts "eco: $total delay cells in the top-up"
 report_worst_slack -min -digits 2
 write_db $::env(RESULTS_DIR)/8_9_eco_topup.odb
+# The nets whose wires differ from release 1.0's, for the record
+set rerouted [eco_rerouted_nets $block]
+set list [open $::env(REPORTS_DIR)/8_9_eco_topup_rerouted.txt w]
+puts $list [join [lsort $rerouted] "\n"]
+close $list
+puts "eco: [llength $rerouted] signal nets differ from release 1.0's wires"
