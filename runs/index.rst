@@ -157,6 +157,18 @@ are estimates. The sign-off figures of each recorded run are in ``signoff.csv``.
      - sign-off routing and drc fail on 32 corner-spacing violations
      - 8,271
      - ``run11_eco.rst``
+   * - 12
+     - 83a9f55 (release 1.0) and 83a9f55 with ``eco/release_1_1_rtl.patch`` (release 1.1),
+       flow of 55176ec, fresh clone with an empty build folder
+     - both releases in one uninterrupted ``make signoff``: release 1.0 SIGNOFF PASS,
+       release 1.1 SIGNOFF OPEN on its goals, as runs 9 and 10
+     - +6.1 (1.0), +8.7 (1.1)
+     - 0
+     - +1.5 (1.0), +2.8 (1.1)
+     - 0
+     - 0 router violations, sign-off drc passes
+     - 8,262 (1.0), 8,271 (1.1)
+     - ``run12_release.rst``
    * - 13
      - 83a9f55 with ``eco/release_1_1_rtl.patch``, working tree of the commit that records
        it (ECO on run 9's final database, ``ECO1_ROUTE = incremental``)

@@ -10,20 +10,22 @@ AXI4-Stream. It is implemented flat in ASAP7 as one level, `lzxd`, with twelve S
 
 **Status: Release 1.0 signed off; release 1.1 open on three of its own goals.** Release
 1.0 (commit b0a9b8a) was signed off by run 9 (`SIGNOFF PASS lzxd: 29 passed`, also with
-`--release`). Release 1.1 adds the sync-mismatch interrupt as an ECO on release 1.0's
-final database (run 10, `runs/run10_eco.rst`). Its sign-off ended `SIGNOFF OPEN lzxd_eco1
-(not signed off): 29 passed; open: goals`: every check passes but its own goals, since
-27,211 nets were routed again where the change needs 215, and hold at FF is +2.8 ps where
-the release aims at +5 ps. The three misses stand in `signoff/pending`, so release 1.1 is
-not signed off. The figures below come from run 9 (release 1.0) and run 10
-(release 1.1), both in the same build folder: run 10's ECO stages ran at the flow of commit
-fc3dc84, and release 1.0 was signed off again in that folder with its configuration split
-into `signoff/lzxd.toml` and `signoff/lzxd_common.toml` (`SIGNOFF PASS lzxd: 29 passed`,
-every project script passed). Run 11 (`runs/run11_eco.rst`) tried release 1.1's ECO again
-with only the changed nets routed: it met the goals (217 nets, +7.0 ps of hold at FF) but
-failed the sign-off's routing and drc checks on 32 corner-spacing violations between new
-and kept wires, and was stopped before its passes of check and reroute cleared them. It is
-not a release; the flow builds release 1.1 as run 10 did by default.
+`--release`). Run 12 (`runs/run12_release.rst`) then built and signed off both releases in
+one uninterrupted `make setup` and `make signoff` on a fresh clone of commit 55176ec with
+an empty build folder: release 1.0 ended `SIGNOFF PASS lzxd: 29 passed` with every figure
+equal to run 9's and every project script passing, and release 1.1 ended as run 10 did.
+Release 1.1 adds the sync-mismatch interrupt as an ECO on release 1.0's final database
+(run 10, `runs/run10_eco.rst`). Its sign-off ends `SIGNOFF OPEN lzxd_eco1 (not signed off):
+29 passed; open: goals`: every check passes but its own goals, since 27,211 nets are routed
+again where the change needs 215, and hold at FF is +2.8 ps where the release aims at
++5 ps. The three misses stand in `signoff/pending`, so release 1.1 is not signed off. The
+figures below come from run 9 (release 1.0) and run 10 (release 1.1); run 12 repeated both
+at commit 55176ec. Two further ways of routing only the changed nets did not close: run 11
+(`runs/run11_eco.rst`, a scratch session with the kept wires held as special wires) met the
+goals but left 32 corner-spacing violations, and run 13 (`runs/run13_eco.rst`, the router's
+incremental mode on the database itself) was stopped after pins of untouched nets without
+an access point restarted its routing twice. Neither is a release; the flow builds release
+1.1 as run 10 did by default.
 
 ## Releases
 
@@ -83,6 +85,13 @@ Closed:
 
 - Release 1.0: run 9, SIGNOFF PASS with the locked limits, also with `--release`; signed
   off again in the same build folder with the split configuration.
+- One uninterrupted `make setup` and `make signoff` from an empty build folder: run 12, on a
+  fresh clone of commit 55176ec, built both releases and ran both sign-offs and every
+  project script on each (5 h 20 min at 8 threads). Release 1.0: `SIGNOFF PASS lzxd: 29
+  passed`, every figure equal to run 9's. Release 1.1: `SIGNOFF OPEN lzxd_eco1 (not signed
+  off): 29 passed; open: goals`, every figure equal to run 10's, and every project script
+  passed on its database. `make signoff` exited 0 there, although release 1.1 is OPEN (see
+  the open items).
 - **RTL freeze: release 1.0's RTL is frozen at commit 83a9f55.** Release 1.1 changes it
   only through `eco/release_1_1_rtl.patch`.
 - Release 1.1's function: `IRQ_ENABLE` bit 4 and the `irq` term, specified on the interface
@@ -101,39 +110,42 @@ Closed:
   and the design reviews (rows M1 to M6 and C1 to C5 in `doc/design_review.rst`).
 - CI (`.ci/run`) runs the model tests, both releases' benches (release 1.0's with coverage
   and mutants), the reset check, and the flow through placement with its checks and the
-  early sign-off. A fresh clone of commit da3d59d with an empty build folder and an empty
-  HOME passed it (7 of 7 steps, 1,330 s, on 7 cores beside a flow run); the later commits
-  change the run 11 record and the README only.
+  early sign-off. A fresh clone of commit 2c41d55 with an empty build folder and an empty
+  HOME passed it (7 of 7 steps, 1,187 s, on 7 cores beside a flow run); the later commits
+  change the run records and the README only.
 
 Open:
 
 - Release 1.1's goal on nets rerouted: 27,211 against 215. The detailed router would not
   route only the changed nets on the routed database (see `runs/run10_eco.rst`), so the ECO
-  routes every signal net again from its guides. Run 11 routed the changed nets alone in a
-  scratch session with every other net held as special wires (`ECO1_ROUTE = changed` in
-  `flow/eco1_settings.mk`, `flow/scripts/eco_route_changed.tcl`): 217 nets, but the router
-  does not keep the corner-spacing rules against special wires, and the passes of its own
-  check and reroute found 24, 16 and then 20 nets in violation, so they were not
-  converging. The next step is to give the scratch router the held wires in a form whose rules
-  it keeps.
+  routes every signal net again from its guides. Two other ways are settings of
+  `ECO1_ROUTE` in `flow/eco1_settings.mk`. Run 11 (`changed`,
+  `flow/scripts/eco_route_changed.tcl`) routed the changed nets alone in a scratch session
+  with every other net held as special wires: 217 nets, but the router does not keep the
+  corner-spacing rules against special wires, and the passes of its own check and reroute
+  found 24, 16 and then 20 nets in violation, so they were not converging. Run 13
+  (`incremental`, `flow/scripts/eco_route_incremental.tcl`) routed them on the database
+  itself in the router's incremental mode, every other net kept as a regular net: the
+  router stopped twice at pins of untouched nets without an access point (DRT-1231, 26 um
+  and more from any new cell), each time after up to 34 minutes of routing, and each
+  iteration visited the whole die in 16.5 minutes at up to 30.6 GB. The next step is to find
+  such pins before routing and free their nets at once.
 - Release 1.1's hold margin: +2.8 ps at FF in both modes against +5 ps, on two history
   macro data pins whose paths are RVT in every cell, after three attempts (delay cells and
   swaps before the reroute, swaps after it, and delay cells after it with only their nets
   routed, which the router could not route cleanly). Run 11's top-up stage on the routed
   database (`flow/scripts/eco_hold_topup.tcl`, 7 delay cells in two rounds) reached +7.0 ps
   at FF in the sign-off, but only together with run 11's routing, which did not close.
-- The flow's scripts changed after release 1.1 (commit e4d5a6c): the routing choice, the
-  top-up stage and the check passes were added, with `ECO1_ROUTE = all` as the default,
-  whose path is run 10's (the delay-cell procedures moved to their own file unchanged).
-  At commit f9f226d, the ECO stages from 8_4 on ran again at that default in run 9's build
-  folder (79 minutes) and rebuilt run 10: the same router passes (18,683 to 0 violations),
-  the same 15 swaps after them, and `SIGNOFF OPEN lzxd_eco1 (not signed off): 29 passed;
-  open: goals` with `record 22 of 22` against run 10's figures. Our own checks were not run
-  again on that database.
-- Neither release was built by one uninterrupted `make signoff` from an empty folder in
-  this repository's records: run 9 continued across three commits in one clone, and run
-  10's ECO stages ran one by one in run 9's build folder as they were written. One such
-  run for both releases takes about five hours at 8 threads.
+- The flow's scripts changed after release 1.1 (commit e4d5a6c): the routing choice
+  (`ECO1_ROUTE`: `all`, `changed`, `incremental`), the top-up stage and the check passes
+  were added, with `all` as the default, whose path is run 10's (the delay-cell procedures
+  moved to their own file unchanged). At commit 55176ec, run 12 built release 1.1 at that
+  default from an empty folder and rebuilt run 10's database (`record 22 of 22`). Commit
+  2c41d55 adds the `incremental` setting and changes the text of the settings file, so a
+  build at a later commit runs the ECO stages again through their content stamps; the
+  default path's scripts are unchanged in function, and that rebuild has not been run.
+- `make signoff` exits 0 when a sign-off ends OPEN (its misses in `signoff/pending`), as in
+  run 12; it should fail unless both sign-offs end PASS. Not changed yet.
 - The kit's DRC deck flags the grid's V6 and V7 cuts under the M7 and M8 straps (review row
   M1). The sign-off's drc counts both classes among a stock block's and passes.
 - The SRAM macros have typical-only models, so every figure that involves them is an
