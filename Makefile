@@ -54,7 +54,8 @@ views-1.0: flow-gds flow-views
 
 # Sign-off: release 1.0's database with its configuration and our own checks, then the
 # ECO's database with its own. Every check runs even after a failure, and the target fails
-# if any did.
+# if any did. The sign-off command exits 0 on SIGNOFF OPEN and PARTIAL, so its verdicts
+# are read from the reports: only SIGNOFF PASS passes.
 signoff: views-1.0 views
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D variant=$(FLOW_VARIANT) --out build/signoff/full || status=1; \
@@ -62,6 +63,7 @@ signoff: views-1.0 views
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/eco1 || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(ECO1_RESULTS) OWN_VIEWS=$(VIEWS) \
 	  OWN_DESIGN=$(ECO1)/design.json OWN_OUT=_eco1 OWN_UNCHAINED='$(ECO1_UNCHAINED)' || status=1; \
+	$(PYTHON) scripts/signoff_verdict.py build/signoff/full/report.json build/signoff/eco1/report.json || status=1; \
 	exit $$status
 
 # Our own checks on one final database: release 1.0's unless told otherwise

@@ -752,3 +752,18 @@ unannotated, which fails.
 The simulation has no delays, so glitch power is not counted, and the activity comes from
 one seed of one case. The check has not yet run on a routed database with extracted
 parasitics.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+The sign-off command exits 0 when its verdict is ``SIGNOFF OPEN`` (every miss on the pending
+list) or ``SIGNOFF PARTIAL``, so ``make signoff`` does not take its exit status as the
+verdict. After both sign-off runs and our own checks on both databases,
+``scripts/signoff_verdict.py`` reads ``verdict`` from ``build/signoff/full/report.json``
+and ``build/signoff/eco1/report.json`` and fails unless both are ``PASS``. A missing or
+unreadable report, or one without a verdict, fails as well.
+
+The script was seen to fail on bad inputs, in the build folder of runs 9 and 10: it passed
+release 1.0's report (``SIGNOFF VERDICT PASS: lzxd``), failed release 1.1's (``SIGNOFF
+VERDICT FAIL: lzxd_eco1 ended OPEN, not PASS``), failed a report path that does not exist
+and failed a report of ``{}`` (``no verdict``), each with exit status 1.
