@@ -272,15 +272,17 @@ Release 1.1 is release 1.0 with one change at the ports: ``IRQ_ENABLE`` bit 4 le
 from an ECO on release 1.0's final database, so the outline, the pins, their order, the
 placement of every release 1.0 cell and the clock tree are release 1.0's, and the SoC's
 floorplan and pin planning need no change. The block has no spare cells, so the ECO is an
-all-layer change: 22 gates, one register and 86 hold delay cells were placed in the gaps
-that fill had taken, and every signal net was routed again. Timing, power and the Liberty
-views must therefore be taken from release 1.1's views, not release 1.0's.
+all-layer change: 22 gates, one register and 93 hold delay cells were placed in the gaps
+that fill had taken, and 218 signal nets were routed again (the changed nets and 11
+release 1.0 nets whose wires the new cells blocked); every other wire is release 1.0's
+(run 14). Timing, power and the Liberty views must therefore be taken from release 1.1's
+views, not release 1.0's.
 
-Release 1.1 also aimed to leave 5 ps of hold at every corner for the SoC's flat analysis,
-which reads hold inside the block a few picoseconds worse than the block alone. It reaches
-+2.8 ps at FF (two history macro data pins, ``u_hist[2]`` ``wd_in[72]`` and ``wd_in[62]``)
-and more than 11 ps at TT and SS, so a flat analysis at FF should look at those two pins
-first.
+Release 1.1 also leaves 5 ps of hold at every corner for the SoC's flat analysis, which
+reads hold inside the block a few picoseconds worse than the block alone: the worst hold
+slack is +7.0 ps at FF, +10.8 ps at TT and +17.0 ps at SS, in both modes (run 14). The
+least margin is on the history macros' ``wd_in`` pins, where a flat analysis at FF should
+look first.
 
 Supply
 ------

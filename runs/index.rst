@@ -182,6 +182,17 @@ are estimates. The sign-off figures of each recorded run are in ``signoff.csv``.
      - 422 router violations after the second iteration of the second attempt
      - not reached
      - ``run13_eco.rst``
+   * - 14
+     - 83a9f55 with ``eco/release_1_1_rtl.patch``, flow of 83688d1 (ECO on run 9's final
+       database, ``ECO1_ROUTE = changed`` with FIXED neighbours)
+     - release 1.1: only the changed nets routed, hold top-up, sign-off passes
+     - +6.1
+     - 0
+     - +7.0
+     - 0
+     - 0 router violations, sign-off routing and drc pass
+     - 8,271
+     - ``run14_eco.rst``
 
 Runs 1 and 2 were made on the working tree while the RTL was being committed, so their exact
 RTL was not recorded. It was close to commit 27da206 and predates the fixes in

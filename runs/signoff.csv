@@ -26,16 +26,16 @@ lzxd_eco1,bench_load_end_ns,3914.8
 lzxd_eco1,bench_load_start_ns,96.8
 lzxd_eco1,bench_peak_bytes_per_cycle,16
 lzxd_eco1,bench_rebuild_cycles,578
-lzxd_eco1,cell_area_um2,8270.5
+lzxd_eco1,cell_area_um2,8271.02
 lzxd_eco1,core_area_um2,38832.8
 lzxd_eco1,die_area_um2,40601.3
 lzxd_eco1,excepted_endpoints,36
 lzxd_eco1,exceptions,8
-lzxd_eco1,hold_slack_ns,0.002798
+lzxd_eco1,hold_slack_ns,0.007019
 lzxd_eco1,max_delays_ns,1
 lzxd_eco1,period_ns,1
-lzxd_eco1,power_mw,73.9061
-lzxd_eco1,setup_slack_ns,0.008673
+lzxd_eco1,power_mw,73.9056
+lzxd_eco1,setup_slack_ns,0.006084
 lzxd_eco1,synth_cells,60566
 lzxd_eco1,timed_endpoints,33284
-lzxd_eco1,wire_length_um,549425
+lzxd_eco1,wire_length_um,549422

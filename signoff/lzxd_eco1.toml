@@ -25,11 +25,12 @@ except = ["u_regs.irq_enable_mismatch$_SDFFE_PP0P_"]
 reason = """IRQ_ENABLE bit 4, the register that release 1.1 adds, clocked from the leaf of the \
 clk_dec free tree nearest to it"""
 
-# Release 1.1's own targets (derived in runs/run10_eco.rst)
-# Cells: the edits' 22 gates and one register, and the hold margin's 86 delay cells
+# Release 1.1's own targets (derived in runs/run14_eco.rst)
+# Cells: the edits' 22 gates and one register, the hold margin's 86 delay cells before the
+# routing and the top-up's 7 after it
 [[goal]]
 figure = "cells_added"
-max = 109
+max = 116
 
 # No start cell is moved or removed
 [[goal]]
@@ -40,15 +41,18 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Flavour swaps: 10 for hold before the reroute and 15 after it (none for setup)
+# Flavour swaps: 10 for hold before the routing and 9 after it (none for setup)
 [[goal]]
 figure = "cells_resized"
-max = 25
+max = 19
 
-# Nets: the 43 whose pins the edits change, and two for each delay cell
+# Nets: 200 changed nets (the 43 whose pins the edits change and both nets of each of the
+# 86 delay cells, 15 of them shared), 11 held nets whose wires the new cells block (2 over
+# the added register's own shapes, 8 over delay-cell output pins, 1 that the router's check
+# named beside a routed net), and the output nets of the top-up's 7 delay cells
 [[goal]]
 figure = "nets_rerouted"
-max = 215
+max = 218
 
 # Hold margin for the SoC's flat timing, at every corner in both modes
 [[goal]]
