@@ -766,4 +766,5 @@ unreadable report, or one without a verdict, fails as well.
 The script was seen to fail on bad inputs, in the build folder of runs 9 and 10: it passed
 release 1.0's report (``SIGNOFF VERDICT PASS: lzxd``), failed release 1.1's (``SIGNOFF
 VERDICT FAIL: lzxd_eco1 ended OPEN, not PASS``), failed a report path that does not exist
-and failed a report of ``{}`` (``no verdict``), each with exit status 1.
+and failed a report of ``{}`` (``no verdict``), each with exit status 1. On release 1.0's report of
+run 9 and release 1.1's of run 14 it passes both (``SIGNOFF VERDICT PASS: lzxd_eco1``).
