@@ -194,6 +194,14 @@ ports at SS and FF (7 groups each) and the floorplan check (0 failed). Release 1
 in the same build folder (run 9's database, unchanged) and this one both pass
 ``scripts/signoff_verdict.py``.
 
+``make signoff`` then ran in the same build folder at commit 87d9feb (cores 0 to 13, 21:59
+to 22:55): no stage was rebuilt, release 1.0 ended ``SIGNOFF PASS lzxd: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``, release 1.1 ``SIGNOFF PASS
+lzxd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`` (its record now
+compared with the rows that the run above wrote), every project script passed on both
+databases, ``scripts/signoff_verdict.py`` printed ``SIGNOFF VERDICT PASS`` for both, and
+make exited 0.
+
 What this run did not do
 ------------------------
 

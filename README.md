@@ -93,7 +93,10 @@ Closed:
   cells blocked, and the top-up's 7 new nets), hold of 5 ps or more at every corner in
   both modes (+7.0 ps at FF). Frozen passes with the added register as the only exception.
   Every project script passed on its database (scan shift, SLVT share, clock report, idle
-  power, reset check, LEF check, Liberty ports at SS and FF, floorplan check).
+  power, reset check, LEF check, Liberty ports at SS and FF, floorplan check). `make
+  signoff` in the same build folder at commit 87d9feb rebuilt nothing, ended SIGNOFF PASS
+  for both releases (`lzxd: 29 passed`, `lzxd_eco1: 30 passed`) with every project script
+  passing, and exited 0.
 - Routing only the changed nets: the scratch session of `flow/scripts/eco_route_changed.tcl`
   holds every net within 1 um of them as a FIXED regular net, which the router reads as it
   reads the database's own wires and never moves. Run 11 had held them as special wires,
