@@ -194,6 +194,9 @@ are estimates. The sign-off figures of each recorded run are in ``signoff.csv``.
      - 8,271
      - ``run14_eco.rst``
 
+Diagnostics that ran no flow stage: ``check_tiles.rst`` (where the router's own check puts
+its markers, measured on run 9's and run 14's databases).
+
 Runs 1 and 2 were made on the working tree while the RTL was being committed, so their exact
 RTL was not recorded. It was close to commit 27da206 and predates the fixes in
 commits 5e6abb6 and 222f8eb (closing a job aborted before its START, the reset of

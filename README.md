@@ -132,11 +132,15 @@ Open:
   them (and both sign-offs' inputs) in run 9's build folder, from 8_4 on. Release 1.0's
   stages are unchanged since run 12. Such a run takes about five and a half hours at 8
   threads.
-- The router's own check finds markers on release 1.0's signed-off database that the
-  sign-off's routing check does not count (corner spacing between two release 1.0 nets,
-  same-net spacing and end-of-line at the history macros' pins); the ECO's check passes
-  count only those that name a routed net, and leave same-net markers (two in run 14) to
-  the sign-off, which passed. The cause of the difference has not been found.
+- The router's own check (`drt::check_drc`) puts markers on release 1.0's signed-off
+  database that the sign-off's routing check does not count. Measured after run 14
+  (`runs/check_tiles.rst`): every marker of run 14's check passes (603, 602, 61 and 61)
+  and of three boxes on runs 9 and 14's databases lies on a boundary of the check's
+  3.99 um tiles, and each one disappears when the gcell grid's step, and so the tiles,
+  is changed; no marker appears under both tilings. They come from the check's tiling,
+  not from the wires. Still open: the whole die was not checked in one piece (over 40 GB),
+  the check's source was not traced, and the ECO's check passes still leave same-net
+  markers to the sign-off rather than filtering tile boundaries.
 - The kit's DRC deck flags the grid's V6 and V7 cuts under the M7 and M8 straps (review row
   M1). The sign-off's drc counts both classes among a stock block's and passes.
 - The SRAM macros have typical-only models, so every figure that involves them is an
