@@ -193,6 +193,18 @@ are estimates. The sign-off figures of each recorded run are in ``signoff.csv``.
      - 0 router violations, sign-off routing and drc pass
      - 8,271
      - ``run14_eco.rst``
+   * - 15
+     - 83a9f55 (release 1.0) and 83a9f55 with ``eco/release_1_1_rtl.patch`` (release 1.1),
+       flow of f20e211, fresh clone of 61d30f2 with an empty build folder
+     - both releases in one uninterrupted ``make signoff``: SIGNOFF PASS for both, every
+       project script passes, databases byte for byte those of runs 9 and 14
+     - +6.1 (1.0), +6.1 (1.1)
+     - 0
+     - +1.5 (1.0), +7.0 (1.1)
+     - 0
+     - 0 router violations, sign-off routing and drc pass
+     - 8,262 (1.0), 8,271 (1.1)
+     - ``run15_release.rst``
 
 Diagnostics that ran no flow stage: ``check_tiles.rst`` (where the router's own check puts
 its markers, measured on run 9's and run 14's databases).

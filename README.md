@@ -17,16 +17,18 @@ final database. Run 14 (`runs/run14_eco.rst`) built it with only the changed net
 and ended `SIGNOFF PASS lzxd_eco1: 29 passed`, every goal met: 116 cells added, none moved
 or removed, 218 nets rerouted, and hold of +7.0 ps at FF, +10.8 ps at TT and +17.0 ps at SS
 in both modes against the 5 ps margin; every project script passed on its database. The
-figures below come from run 9 (release 1.0) and run 14 (release 1.1). Run 14 ran the ECO
-stages in run 9's build folder; one uninterrupted `make signoff` from an empty build folder
-at the release 1.1 commit has not been run (see the open items).
+figures below come from run 9 (release 1.0) and run 14 (release 1.1). Run 15
+(`runs/run15_release.rst`) built both releases again in one uninterrupted `make setup` and
+`make signoff` on a fresh clone of commit 61d30f2 with an empty build folder (5 h 17 min at
+8 threads): SIGNOFF PASS for both, every project script passing, and both final databases
+byte for byte those of runs 9 and 14.
 
 ## Releases
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
-| 1.0 | b0a9b8a | RTL frozen at 83a9f55, the flow of 6850d58, the views that `make views-1.0` writes | run 9, SIGNOFF PASS |
-| 1.1 | f20e211 | release 1.0's database with the ECO of `eco/` and `flow/eco1.mk`: `IRQ_ENABLE` bit 4 raises `irq` on `STATUS.SYNC_MISMATCH` (interface page, revision 1.1), and 5 ps of hold margin at every corner for the SoC's flat timing | run 14, SIGNOFF PASS |
+| 1.0 | b0a9b8a | RTL frozen at 83a9f55, the flow of 6850d58, the views that `make views-1.0` writes | run 9, SIGNOFF PASS; rebuilt by runs 12 and 15 |
+| 1.1 | f20e211 | release 1.0's database with the ECO of `eco/` and `flow/eco1.mk`: `IRQ_ENABLE` bit 4 raises `irq` on `STATUS.SYNC_MISMATCH` (interface page, revision 1.1), and 5 ps of hold margin at every corner for the SoC's flat timing | run 14, SIGNOFF PASS; rebuilt by run 15 |
 
 Release 1.0 is still built from this checkout unchanged: its RTL (`rtl/`) and its flow
 stages are as they were, `signoff/lzxd.toml` judges it as before (with the settings that
@@ -80,7 +82,8 @@ is release 1.0's final database.
 
 The figures in this README come from run 9 (release 1.0, repeated by run 12 at commit
 55176ec) and run 14 (release 1.1, built with the flow of commit 83688d1 and signed off with
-the configuration of commit f20e211); the later commits change the README only.
+the configuration of commit f20e211), both repeated exactly by run 15 at commit 61d30f2;
+the later commits change documents and records only.
 
 Closed:
 
@@ -97,6 +100,13 @@ Closed:
   signoff` in the same build folder at commit 87d9feb rebuilt nothing, ended SIGNOFF PASS
   for both releases (`lzxd: 29 passed`, `lzxd_eco1: 30 passed`) with every project script
   passing, and exited 0.
+- Both releases from nothing: run 15, one uninterrupted `make setup` and `make signoff` on
+  a fresh clone of commit 61d30f2 (release 1.1's flow and configuration) with an empty
+  build folder, beside the locked files, 8 threads on 8 cores: `SIGNOFF PASS lzxd: 29
+  passed` and `SIGNOFF PASS lzxd_eco1: 30 passed`, every project script passing on both
+  databases, both verdicts PASS, exit 0, in 5 h 17 min (release 1.0's flow 2 h 15 min,
+  release 1.1's ECO stages 1 h 44 min, both sign-offs and the scripts 1 h 18 min). Both
+  final databases are byte for byte those of runs 9 and 14.
 - Routing only the changed nets: the scratch session of `flow/scripts/eco_route_changed.tcl`
   holds every net within 1 um of them as a FIXED regular net, which the router reads as it
   reads the database's own wires and never moves. Run 11 had held them as special wires,
@@ -120,18 +130,12 @@ Closed:
   and the design reviews (rows M1 to M6 and C1 to C5 in `doc/design_review.rst`).
 - CI (`.ci/run`) runs the model tests, both releases' benches (release 1.0's with coverage
   and mutants), the reset check, and the flow through placement with its checks and the
-  early sign-off. A fresh clone of commit 83688d1 (the flow of release 1.1) with an empty
-  build folder and an empty HOME passed it (7 of 7 steps, 1,037 s, on 7 cores beside run
-  14); f20e211 changes the sign-off goals, the pending list, records and docs.
+  early sign-off. A fresh clone of commit 61d30f2 with an empty build folder and an empty
+  HOME passed it (7 of 7 steps, 1,102 s, on 7 cores beside run 15); later commits change
+  documents, records and the diagnostic scripts in `runs/` only.
 
 Open:
 
-- One uninterrupted `make signoff` from a fresh clone with an empty build folder at the
-  release 1.1 commit has not been run. Run 12 did so at commit 55176ec, when the ECO routed
-  every net again; at f20e211 the ECO stages route only the changed nets, and run 14 ran
-  them (and both sign-offs' inputs) in run 9's build folder, from 8_4 on. Release 1.0's
-  stages are unchanged since run 12. Such a run takes about five and a half hours at 8
-  threads.
 - The router's own check (`drt::check_drc`) puts markers on release 1.0's signed-off
   database that the sign-off's routing check does not count. Measured after run 14
   (`runs/check_tiles.rst`): every marker of run 14's check passes (603, 602, 61 and 61)
