@@ -29,9 +29,10 @@ reset-check:
 	scripts/reset_check.sh
 
 # Hand-off views
-# make views writes release 1.1's views, from the ECO's database; release 1.0's go to
-# build/views_1_0.
+# make views writes release 2.0's views (the LPDDR5X-8533 grade). Release 1.1's go to
+# build/views_1_1 and release 1.0's to build/views_1_0.
 VIEWS = build/views
+VIEWS_1_1 = build/views_1_1
 VIEWS_1_0 = build/views_1_0
 define copy_views
 	mkdir -p $(2)
@@ -45,41 +46,61 @@ define copy_views
 	cp $(1)/9_final_shift.sdc $(2)/lzxd_shift.sdc
 endef
 
-.PHONY: views-1.0
-views: eco1-views
-	$(call copy_views,$(ECO1_RESULTS),$(VIEWS))
+.PHONY: views-1.1 views-1.0 signoff-1.1
+views: g8533-views
+	$(call copy_views,$(G8533_RESULTS),$(VIEWS))
+
+views-1.1: eco1-views
+	$(call copy_views,$(ECO1_RESULTS),$(VIEWS_1_1))
 
 views-1.0: flow-gds flow-views
 	$(call copy_views,$(FLOW_RESULTS),$(VIEWS_1_0))
 
-# Sign-off: release 1.0's database with its configuration and our own checks, then the
-# ECO's database with its own. Every check runs even after a failure, and the target fails
-# if any did. The sign-off command exits 0 on SIGNOFF OPEN and PARTIAL, so its verdicts
-# are read from the reports: only SIGNOFF PASS passes.
-signoff: views-1.0 views
+# Sign-off
+# Every check runs even after a failure, and the target fails if any did. The sign-off
+# command exits 0 on SIGNOFF OPEN and PARTIAL, so its verdicts are read from the reports:
+# only SIGNOFF PASS passes.
+# Release 2.0: the grade's database with its configuration and our own checks. Its frozen
+# check starts from release 1.0's floorplan, which is built for it.
+signoff: views flow-floorplan
+	status=0; \
+	signoff run $(G8533_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/g8533 || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(G8533_RESULTS) OWN_VIEWS=$(VIEWS) \
+	  OWN_DESIGN=$(G8533)/design.json OWN_OUT=_g8533 OWN_UNCHAINED='$(G8533_UNCHAINED)' \
+	  OWN_PERIOD=$(G8533_PERIOD) OWN_PINS=$(FLOW_RESULTS)/2_floorplan.odb || status=1; \
+	$(PYTHON) scripts/signoff_verdict.py build/signoff/g8533/report.json || status=1; \
+	exit $$status
+
+# Releases 1.0 and 1.1: release 1.0's database with its configuration and our own checks,
+# then the ECO's database with its own
+signoff-1.1: views-1.0 views-1.1
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D variant=$(FLOW_VARIANT) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/eco1 || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(ECO1_RESULTS) OWN_VIEWS=$(VIEWS) \
+	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(ECO1_RESULTS) OWN_VIEWS=$(VIEWS_1_1) \
 	  OWN_DESIGN=$(ECO1)/design.json OWN_OUT=_eco1 OWN_UNCHAINED='$(ECO1_UNCHAINED)' || status=1; \
 	$(PYTHON) scripts/signoff_verdict.py build/signoff/full/report.json build/signoff/eco1/report.json || status=1; \
 	exit $$status
 
-# Our own checks on one final database: release 1.0's unless told otherwise
+# Our own checks on one final database: release 1.0's unless told otherwise. OWN_PINS is a
+# database whose outline and pins the abstract must equal.
 OWN_RESULTS = $(FLOW_RESULTS)
 OWN_VIEWS = $(VIEWS_1_0)
 OWN_DESIGN = design.json
 OWN_OUT =
 OWN_UNCHAINED =
+OWN_PERIOD = 1000
+OWN_PINS =
 own-checks:
 	status=0; \
+	export CORE_PERIOD=$(OWN_PERIOD); \
 	scripts/scan_shift.sh $(OWN_RESULTS)/9_final.odb || status=1; \
 	SLVT_DATABASE=$(OWN_RESULTS)/9_final.odb openroad -no_init -no_splash -exit -threads 2 scripts/slvt_share.tcl || status=1; \
 	CLOCK_OUT=build/clock_report$(OWN_OUT) scripts/clock_report.sh $(OWN_RESULTS)/9_final.odb $(OWN_RESULTS)/9_final.spef || status=1; \
 	POWER_OUT=build/idle_power$(OWN_OUT) scripts/idle_power.sh $(OWN_RESULTS)/9_final.odb $(OWN_RESULTS)/9_final.spef || status=1; \
 	RESET_DESIGN=$(OWN_DESIGN) scripts/reset_check.sh || status=1; \
-	LEF_CHECK_OUT=build/lef_check$(OWN_OUT) scripts/lef_check.sh $(OWN_VIEWS)/lzxd.lef || status=1; \
+	LEF_CHECK_OUT=build/lef_check$(OWN_OUT) LEF_PINS_DATABASE=$(OWN_PINS) scripts/lef_check.sh $(OWN_VIEWS)/lzxd.lef || status=1; \
 	for corner in slow fast; do \
 	  $(PYTHON) scripts/liberty_ports.py $(OWN_VIEWS)/lzxd_$$corner.lib --netlist $(OWN_VIEWS)/lzxd.v \
 	    --clock-reports build/clock_report$(OWN_OUT) > $(OWN_VIEWS)/liberty_ports_$$corner.txt 2>&1 || status=1; \
@@ -91,6 +112,7 @@ own-checks:
 
 include flow/flow.mk
 include flow/eco1.mk
+include flow/grade_8533.mk
 
 clean:
 	rm -rf build/flow build/signoff build/tb

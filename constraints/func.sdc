@@ -2,7 +2,14 @@
 source /opt/signoff/sdc.tcl
 
 # clk_core
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# The period in ps comes from the grade: 1000 at 1.0 GHz, 937.5 for the LPDDR5X-8533 grade.
+# Uncertainties and port delays stay in absolute time.
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 1000
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
@@ -69,7 +76,7 @@ set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports div_sync]
 # We bound them to one core period from the pin and drop hold, which has no meaning for them.
 set reset_ports [get_ports {rst_core_n rst_dec_n rst_in_n}]
 set_input_delay {*}[at_mean_arrival clk_core] 0 $reset_ports
-set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Scan ports

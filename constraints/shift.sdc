@@ -36,10 +36,16 @@ set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 [get_ports clk_core]
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports clk_core]
 
 # Resets
-# The reset pins are asynchronous in this mode too, so they keep the bound of mode func.
+# The reset pins are asynchronous in this mode too, so they keep the bound of mode func,
+# one core period of the grade.
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 1000
+}
 set reset_ports [get_ports {rst_core_n rst_dec_n rst_in_n}]
 set_input_delay {*}[at_mean_arrival scan_clk] 0 $reset_ports
-set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Derates

@@ -10,7 +10,9 @@ page). A row whose cover has not run yet says so.
 Two later changes of the architecture went through the same review, each by a reviewer who
 had no part in it and got only the requirements, the specification and the floorplan page:
 the supply mesh on M8 and M9 (rows M1 to M6) and the clock structure of run 7 (rows C1
-and on).
+and on). The LPDDR5X-8533 grade's plan (the floorplan page's grade section) went to a
+reviewer who got only the requirements, the grade's limits and the plan (rows G1 to G10),
+and the review of release 1.1's records gave rows V1 to V3.
 
 .. list-table::
    :header-rows: 1
@@ -255,4 +257,95 @@ and on).
      - low
      - Budget row rederived (about 830 ps of logic and wire).
      - Sign-off setup slack at SS: -14.0 ps in run 7, met in run 9 (+6.1 ps, SIGNOFF PASS) after the ECO's setup flavour swaps.
-
+   * - G1
+     - The clock budget section gives the routed tree 350.9 ps on its latest clk_core sink
+       (run 7), over the 350 ps target, and the free leaves about 330 ps, so a gate enable
+       loses about 250 ps and keeps about 600 ps at 937.5 ps, not 640.
+     - high
+     - Release 1.1's routed tree measures 305.1 ps (run 14), so the structure stays; the
+       enable row is rederived from that arrival (about 600 ps).
+     - Clock report and sign-off setup on the grade's routed database (run 18).
+   * - G2
+     - The crossings were all given 907.5 ps. With the capturing clock's uncertainty,
+       clk_core into clk_dec has 877.5 ps and into clk_in 817.5 ps, and the clk_dec and
+       clk_in pair was missing.
+     - medium
+     - Table split by direction, with the skew between the trees on top.
+     - Sign-off setup at SS and the crossing skew of the clock report (run 18).
+   * - G3
+     - The history read budget left out the 5% derate that the copy engine row applies:
+       (937.5 - 240 - 30 - 25) / 1.05 is 612 ps, not 640.
+     - medium
+     - Rows rederived on one method (about 610 ps; decode loop about 1.45 ns).
+     - Sign-off setup at SS (run 18); the path was measured after the tree in run 16.
+   * - G4
+     - Hold is repaired at FF in func only. A scan hop from a clk_core_gated flop to a
+       clk_dec_gated flop whose leaf is 40 ps later would miss by 28 ps in shift, and SS is
+       not repaired at all.
+     - medium
+     - A chain never leaves its clock net, so no such hop exists, and FF has the least
+       hold (release 1.0: the same worst path in both modes, 1.5 ps at FF and 14.9 ps at
+       SS). The sign-off holds 5 ps at SS, TT and FF in both modes as goals.
+     - Sign-off hold goals of ``signoff/lzxd_8533.toml`` (run 18).
+   * - G5
+     - A writable register bit needs a decode, an enable mux with its inverter, a reset
+       gate and a read term, six gates, not three, and the spare flop has no reset pin and
+       a tied clock.
+     - medium
+     - Every register has a synchronous reset, so a NOR2 before D serves; the fix table
+       counts six gates, and a group holds twelve. A fix connects the flop's clock to the
+       nearest leaf of its tree and times the added load.
+     - Floorplan page, spare cells; not tried by an ECO yet.
+   * - G6
+     - Two groups (24 gates, 2 flops) cannot build release 1.1's ECO: 5 inverters, 3 AND3
+       or AND4, a buffer and an OA211 are short, which takes at least 15 of the 13 cells
+       left.
+     - medium
+     - Claim corrected to three neighbouring groups.
+     - Floorplan page, spare cells.
+   * - G7
+     - The count left out the tie cells: 45 groups are 675 cells with them, not 585.
+     - low
+     - Count stated with the ties, against the placed cells (1.1%).
+     - Spare report of run 18 (``5_2_spares.txt``).
+   * - G8
+     - The specification's ``m_axis_tready`` budget was 650 ps (1000 - 350), without the
+       30 ps uncertainty that the grade table takes.
+     - low
+     - Specification corrected to 620 ps.
+     - Sign-off port budgets, every run.
+   * - G9
+     - The divided clocks were said to be high for 0.5 ns and clk_core_free to run at
+       1 GHz, which is wrong at 937.5 ps (468.75 ps high).
+     - low
+     - High time given as half a core period; the grade's periods added to the clock
+       tables.
+     - Constraints define the divided clocks by master edges only.
+   * - G10
+     - "The input stream and AXI4-Lite budgets scale with their clocks" is false, since the
+       port delays stay in absolute time: AXI4-Lite loses 125 ps (815 ps left), the input
+       stream 250 ps.
+     - low
+     - Figures given in the grade table.
+     - Sign-off port budgets (run 18).
+   * - V1
+     - ``runs/signoff.csv`` held release 1.0's figures from run 8 (setup +6.4 ps, hold
+       +0.5 ps), not the released run 9's (+6.1, +1.5 ps).
+     - low
+     - Recorded again from run 9's database (run 15's, byte for byte).
+     - ``signoff run signoff/lzxd.toml --record`` on run 15's build (SIGNOFF PASS).
+   * - V2
+     - Release 1.1's hold stages kept two routing modes that the release does not use
+       (``all`` from run 10 and ``incremental`` from run 13) with their script, which read
+       as unfinished work.
+     - low
+     - Both removed; runs 10 and 13's records keep what they were and why they were
+       dropped.
+     - Release 1.1's ECO stages rerun on run 15's build: the same final database (run 17).
+   * - V3
+     - The README retold the run history in its status and closed list.
+     - low
+     - README opens with the design, the picture and one targets table with a column a
+       release, then the releases, then closed and open items; the history is in the runs
+       page.
+     - README.

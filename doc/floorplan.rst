@@ -269,3 +269,166 @@ are full of table rebuild logic. Placement alone took 0.8% of the VDD drop (0.97
 sign-off's own ir check, with the workload's power on the routed design, reads far less
 than either (runs 6c and 7 in the runs page), because the workload's activity is lower
 than the drop run's one toggle in five cycles.
+
+LPDDR5X-8533 grade
+------------------
+
+Release 2.0 is the same block for the SoC's LPDDR5X-8533 memory grade. ``clk_core`` is the
+8533 command clock, 1066.7 MHz (937.5 ps), and ``clk_dec`` (1.875 ns) and ``clk_in``
+(3.75 ns) follow it through the same dividers and sync pulse. The function is release 1.1's,
+and the die, the core, every pin and the pin order are release 1.0's, so that the SoC's
+floorplan takes either grade. Uncertainties and the delays outside the ports stay in
+absolute time, so every budget on a ``clk_core`` path loses the whole 62.5 ps.
+
+The grade is a variant of the same flow (``flow/grade_8533.mk``). The constraints take the
+core period from ``CORE_PERIOD``, synthesis maps for 937.5 ps, and the grade's own settings
+(``flow/grade_8533_settings.mk`` and ``flow/grade_8533_stages.mk``) add the spare cells, the
+scaled macro power of the drop run and the hold margin.
+
+Budgets at 937.5 ps
+~~~~~~~~~~~~~~~~~~~
+
+The budgets are derived as in the specification's timing budgets, at SS with 5% OCV on cells
+and wires and 10% on the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 1.0 GHz
+     - 937.5 ps
+     - Derivation at 937.5 ps
+   * - Copy engine loop (line register, bypass, rotator, line register)
+     - about 830 ps
+     - about 770 ps
+     - 937.5 less 30 uncertainty, about 95 flop clock to output and setup, 5% derate
+   * - History read to the ring
+     - about 670 ps
+     - about 610 ps
+     - 218 ps macro clock to output plus 10%, 30 uncertainty, 25 setup, 5% derate
+   * - Decode loop on ``clk_dec`` (list output to list address)
+     - about 1.5 ns
+     - about 1.45 ns
+     - 1875 less 240 list clock to output, 55 setup and 60 uncertainty, 5% derate; the loop
+       is about 1.0 ns of logic
+   * - Clock gate enables
+     - about 660 ps
+     - about 600 ps
+     - launched at the free leaves, which release 1.1 clocks at up to 305 ps, about 225 ps
+       after the gates see the clock; 30 uncertainty and about 60 flop and gate setup
+   * - ``m_axis_tready`` to the output register's enable
+     - 620 ps
+     - 557.5 ps
+     - 937.5 less the 350 ps input delay and 30 uncertainty, from the mean clock arrival
+   * - ``m_axis_*`` and ``irq`` clock to output
+     - 570 ps
+     - 507.5 ps
+     - 937.5 less the 400 ps output delay and 30 uncertainty, from the mean clock arrival
+   * - ``div_sync`` to its first register
+     - 470 ps
+     - 407.5 ps
+     - 937.5 less the 500 ps input delay and 30 uncertainty
+   * - Crossings into ``clk_core``
+     - 970 ps
+     - 907.5 ps
+     - one core period, since both dividers launch on a core edge, less 30 uncertainty
+   * - ``clk_core`` into ``clk_dec`` and ``clk_in``
+     - 940 and 880 ps
+     - 877.5 and 817.5 ps
+     - one core period less the capturing clock's 60 or 120 ps, with up to 80 ps of skew
+       between the trees on top
+   * - Between ``clk_dec`` and ``clk_in``
+     - 1940 and 1880 ps
+     - 1815 and 1755 ps
+     - one ``clk_dec`` period less the capturing clock's uncertainty
+   * - AXI4-Lite inputs and outputs
+     - 940 ps
+     - 815 ps
+     - 1875 less the 1000 ps port delays and 60 uncertainty
+   * - Input stream inputs, ``s_axis_tready``
+     - 2080 and 2280 ps
+     - 1830 and 2030 ps
+     - 3750 less the 1800 and 1600 ps port delays and 120 uncertainty
+
+The port delays do not scale with the clocks, so the AXI4-Lite port loses 125 ps and the
+input stream 250 ps. Both still keep over 800 ps.
+
+What the measurement showed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's RTL was synthesized at 937.5 ps and taken through this floorplan with scan
+flops, clock gates, OCV and uncertainty in (run 16, ``runs/run16_measure.rst``). Before the
+placement's timing repair, every miss was on ``clk_core`` inside the copy engine and the
+output stage: 604 copy engine endpoints down to -246 ps and 40 in the output stage down to
+-62 ps. The worst path runs from a staged line register through the bypass compare and the
+rotator select to a ``write_data`` register beside its bank, and a fifth of its delay is the
+wire to that bank (a 249 um net). ``clk_dec``, ``clk_in``, the port paths and the crossings
+had no miss at placement, nor after the clock tree, when the history read to the ring and
+the output stage's ``line_ready`` to the copy engine's issue registers joined the list.
+The flow's own repair cleared all of it: 37 endpoints at -4 ps after placement, none after
+the clock tree's repair, and at global route a worst slack of +13 ps with 10.5% SLVT cells.
+
+Changes for the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+- Macro and pin placement, the power grid and the clock tree structure stay as they are.
+  The frozen outline and pins leave no room to move a bank, and the misses were cured by
+  cell choice, so no macro moved.
+- SLVT: the repair swaps flavours on the critical paths. The measurement reached 10.5% of
+  the cells at global route, well within the specification's 35%.
+- Clock tree: the insertion delay targets are the same in ps (350 and 420 ps). Release
+  1.1's routed tree measures 305.1 ps on ``clk_core`` at SS, so the tree keeps its
+  structure, and the grade's own clock report measures it again. The gate enable path
+  loses 62.5 ps of its margin, which the tree's repair covered.
+- RTL: no change, since placed timing showed no path that cell choice could not close.
+- Hold: the ECO stages repair hold at FF to 7 ps, so that the SoC keeps 5 ps at every corner
+  in both modes (``ECO_HOLD_MARGIN`` in ``flow/grade_8533_stages.mk``). FF is the corner
+  with the least hold, and shift adds no worse path, because a chain never leaves its clock
+  net. Release 1.0 read the same worst hold in both modes at each corner, and 14.9 ps at SS
+  against 1.5 ps at FF. The sign-off holds the grade to 5 ps at SS, TT and FF in both modes
+  as goals.
+- Spare cells, below.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.x has no spare cells, so any fix after release needs every layer. The grade's
+base carries a set for metal-only ECOs. A group is sized for one of the usual fixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cells it needs
+   * - Register block: a new control bit, or a bit's reset value or decode
+     - a flop, a write decode (AND3), an enable mux (AOI22 and an inverter), the synchronous
+       reset (NOR2) and a read term (OAI22): six gates
+   * - Control state machine: a new arc or a changed condition
+     - NAND2, NOR2 and AOI22 or OAI22 terms and an inverter, sometimes a state flop
+   * - Datapath: an inverted or compared bit, a steered bit, a heavier load
+     - XOR2, AOI22 or OAI22, and a buffer
+
+Every register of the block has a synchronous reset, so the spare flop needs none: a
+DFFHQNx1 with a NOR2 in front of D serves. One group is one DFFHQNx1, two each of INVx1,
+NAND2x1 and NOR2x1, one each of AOI22x1, OAI22x1, AND3x1, OR3x1 and XOR2x1, and one
+BUFx4f, all LVT: 13 cells, enough for a register bit with gates to spare, and two tie
+cells. 45 groups are 585 spare cells and 90 tie cells, 675 in all, 1.1% of the 59,500
+placed cells. Release 1.1's interrupt ECO, as an example, needed one flop and 22 gates (9
+inverters, 5 AND3 and AND4, 3 buffers, two OR2, one NAND2, OR3 and OA211). Built from
+spares, with an AND4 from two AND3 and the missing inverters from NAND2 and NOR2, it takes
+three neighbouring groups.
+
+A spare flop's clock pin is tied, so a metal-only fix that uses it connects the pin to the
+nearest leaf of the right tree. A leaf drives up to 24 registers, and one more load moves
+its arrival by a few picoseconds, which the fix's own timing run must show.
+
+``flow/scripts/spares.tcl`` places them after global placement. It counts the placed logic
+cells in an 8 x 5 grid of bins over the core and gives each bin its share of the groups by
+largest remainder, so the bins of the copy engine and the decoder get the most and the
+history row none. Each group stands in one row at the centroid of its part of the bin,
+and detailed placement legalises it. Every input is tied through the group's own TIELO or
+TIEHI cell (NOR, OR and buffer inputs high, the rest low, for the least leakage), and the
+outputs are open. The combinational spares and the tie nets are dont-touch, so repair
+leaves them. The flops are not, because the clock tree builder stops on a dont-touch flop
+(ODB-0370); their clock pins are tied, so the tree never sees them. The spares are added
+after the scan chains are stitched and stay out of them. The integration notes list them.

@@ -26,15 +26,15 @@ they have no pins.
      - Ports timed on it
    * - ``clk_core``
      - pin ``clk_core``, north edge, M5, directly above the clock root
-     - 1.0 ns
+     - 1.0 ns (937.5 ps in release 2.0)
      - ``m_axis_*``, ``irq``, ``div_sync``
    * - ``clk_dec``
      - clock gates at the clock root, from ``clk_core``
-     - 2.0 ns, high for 0.5 ns
+     - 2.0 ns (1.875 ns in release 2.0), high for half a core period
      - ``s_axil_*``
    * - ``clk_in``
      - clock gate at the clock root, from ``clk_core``
-     - 4.0 ns, high for 0.5 ns
+     - 4.0 ns (3.75 ns in release 2.0), high for half a core period
      - ``s_axis_*``
    * - ``scan_clk``
      - pin ``scan_clk``, north edge, M5

@@ -147,7 +147,9 @@ Clocks
 
 ``clk_core`` runs at 1.0 GHz. ``clk_dec`` (500 MHz) and ``clk_in`` (250 MHz) are
 ``clk_core`` with every second or every fourth pulse passed by a clock gate, so each has a
-high time of 0.5 ns and rises with ``clk_core``. A two-bit phase counter steps at every
+high time of half a core period (0.5 ns) and rises with ``clk_core``. In the LPDDR5X-8533
+grade (release 2.0) ``clk_core`` runs at 1066.7 MHz (937.5 ps) and the divided clocks
+follow it. A two-bit phase counter steps at every
 ``clk_core`` edge. It has no reset, and ``div_sync`` is its only load.
 
 The clock controller drives ``div_sync`` high for one ``clk_core`` cycle so that the block

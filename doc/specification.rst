@@ -194,6 +194,10 @@ skid buffer gives the E8 pipeline a registered ready.
 Clocks
 ------
 
+The periods below are those of releases 1.0 and 1.1. The LPDDR5X-8533 grade (release 2.0)
+runs ``clk_core`` at 937.5 ps, so ``clk_dec`` is 1.875 ns and ``clk_in`` 3.75 ns, and its
+budgets are on the floorplan page.
+
 .. list-table::
    :header-rows: 1
 
@@ -223,7 +227,7 @@ Clocks
 Only the clock mux, its buffer and the clock gates sit at the root, so every flop, those of the clock
 generator included, is at a balanced leaf. Each divided clock is a clock-gate divider: a
 generated clock with edges 1, 2 and 5 (clk_dec) or 1, 2 and 9 (clk_in) of clk_core, high for
-0.5 ns. The idle enable of a divided tree is folded into its one gate. The gate enables are
+half a core period. The idle enable of a divided tree is folded into its one gate. The gate enables are
 flops on clk_core_free leaves, launched by a late clock and captured at the gates by the early
 clock, so each enable path loses the tree below the gates (about 0.22 ns of its 1.0 ns) and is kept
 to a flop and a short wire.
@@ -282,8 +286,9 @@ Targets at SS (0.63 V, 100 C) with 5% OCV:
      - 1000 ps
      - The tree below the gates (about 220 ps) is lost, leaving about 700 ps for a flop and a wire
    * - ``m_axis_tready`` to the output register's enable
-     - 650 ps
-     - 1000 less the 350 ps input delay, for a buffer tree of about 150 enables
+     - 620 ps
+     - 1000 less the 350 ps input delay and 30 uncertainty, for a buffer tree of about 150
+       enables
    * - Insertion delay
      - 350 ps (clk_core), 420 ps (divided)
      - Seven stages from the pin, budgeted to 320 ps below (clock budget)

@@ -11,6 +11,12 @@ export NUM_CORES = 8
 # The macro models are for simulation only, since synthesis takes the macros from their Liberty.
 export VERILOG_FILES = $(filter-out %/macro_models/%,$(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Core clock period in ps, 1000 unless a grade sets it. constraints/func.sdc reads it from
+# the environment, so synthesis is given it directly rather than from the SDC's text.
+CORE_PERIOD ?= 1000
+export CORE_PERIOD
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD)
 export SYNTH_HDL_FRONTEND = slang
 
 # Macros
@@ -60,3 +66,9 @@ export PLACE_DENSITY = 0.62
 # Settings of the stages from the clock tree on, kept apart so that a change there
 # leaves synthesis and placement standing
 include $(PROJECT_ROOT)/flow/stages.mk
+
+# A grade's own settings come last and override the ones above (GRADE=8533 is release 2.0).
+ifdef GRADE
+include $(PROJECT_ROOT)/flow/grade_$(GRADE)_settings.mk
+include $(PROJECT_ROOT)/flow/grade_$(GRADE)_stages.mk
+endif

@@ -21,8 +21,12 @@ $(STAMPS)/%.sha256: FORCE
 	@if [ ! -f $@ ]; then touch -r $* $@.new; fi
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
-FLOW_SETTINGS = $(call stamp,flow/config.mk constraints/func.sdc flow/scripts/load.tcl)
-LATE_SETTINGS = $(FLOW_SETTINGS) $(call stamp,flow/stages.mk)
+FLOW_SETTINGS = $(call stamp,flow/config.mk constraints/func.sdc flow/scripts/load.tcl $(GRADE_SETTINGS))
+LATE_SETTINGS = $(FLOW_SETTINGS) $(call stamp,flow/stages.mk $(GRADE_STAGES))
+
+# A grade's settings (flow/config.mk includes them)
+GRADE_SETTINGS = $(if $(GRADE),flow/grade_$(GRADE)_settings.mk)
+GRADE_STAGES = $(if $(GRADE),flow/grade_$(GRADE)_stages.mk)
 
 # One of the project's stages in openroad, with the ORFS environment. The run target
 # keeps no exit status, so the stage counts only if it wrote its database.
@@ -50,7 +54,7 @@ flow-final: $(FLOW_RESULTS)/9_final.odb
 flow-gds: $(FLOW_RESULTS)/9_final.gds
 flow-views: $(FLOW_RESULTS)/9_final_slow.lib $(FLOW_RESULTS)/9_final_fast.lib $(FLOW_RESULTS)/9_final_func.sdc $(FLOW_RESULTS)/9_final_shift.sdc
 
-$(FLOW_RESULTS)/1_synth.odb: $(call stamp,design.json $(FLOW_SOURCES) flow/config.mk constraints/func.sdc)
+$(FLOW_RESULTS)/1_synth.odb: $(call stamp,$(patsubst $(CURDIR)/%,%,$(DESIGN_JSON)) $(FLOW_SOURCES) flow/config.mk constraints/func.sdc $(GRADE_SETTINGS))
 	rm -f $(FLOW_RESULTS)/1_*
 	$(ORFS) synth
 
@@ -72,7 +76,13 @@ $(FLOW_RESULTS)/4_scan.odb: $(FLOW_RESULTS)/3_pdn.odb $(call stamp,flow/scripts/
 $(FLOW_RESULTS)/5_1_global.odb: $(FLOW_RESULTS)/4_scan.odb $(call stamp,flow/scripts/global_place.tcl) $(FLOW_SETTINGS)
 	$(call flow_stage,global_place)
 
-$(FLOW_RESULTS)/5_place.odb: $(FLOW_RESULTS)/5_1_global.odb $(call stamp,flow/scripts/detail_place.tcl flow/scripts/report.tcl) $(FLOW_SETTINGS)
+# A grade with spare cells places them after global placement (5_2_spares.odb), and the
+# legal placement starts from there.
+export PLACE_INPUT := $(if $(GRADE),5_2_spares.odb,5_1_global.odb)
+$(FLOW_RESULTS)/5_2_spares.odb: $(FLOW_RESULTS)/5_1_global.odb $(call stamp,flow/scripts/spares.tcl) $(FLOW_SETTINGS)
+	$(call flow_stage,spares)
+
+$(FLOW_RESULTS)/5_place.odb: $(FLOW_RESULTS)/$(PLACE_INPUT) $(call stamp,flow/scripts/detail_place.tcl flow/scripts/report.tcl) $(FLOW_SETTINGS)
 	$(call flow_stage,detail_place)
 
 $(FLOW_RESULTS)/6_1_cts.odb: $(FLOW_RESULTS)/5_place.odb $(call stamp,flow/scripts/cts.tcl) $(LATE_SETTINGS)
@@ -158,5 +168,6 @@ flow-check:
 	  openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
 
 EARLY_DATABASE ?= $(FLOW_RESULTS)/5_place.odb
+EARLY_CONFIG ?= signoff/lzxd.toml
 flow-early:
-	signoff run signoff/lzxd.toml -D variant=$(FLOW_VARIANT) --early $(EARLY_DATABASE)
+	signoff run $(EARLY_CONFIG) -D variant=$(FLOW_VARIANT) --early $(EARLY_DATABASE)

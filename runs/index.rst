@@ -206,6 +206,18 @@ are estimates. The sign-off figures of each recorded run are in ``signoff.csv``.
      - 8,262 (1.0), 8,271 (1.1)
      - ``run15_release.rst``
 
+   * - 16
+     - 83a9f55 with release 1.1's patches, at 937.5 ps (grade ``g8533`` without spares or
+       hold setting)
+     - global route: measurement of the LPDDR5X-8533 grade
+     - +13.0 at global route (-246.1 before the placement's repair)
+     - 0 after repair
+     - not repaired
+     - 0
+     - not routed
+     - 8,349
+     - ``run16_measure.rst``
+
 Diagnostics that ran no flow stage: ``check_tiles.rst`` (where the router's own check puts
 its markers, measured on run 9's and run 14's databases).
 
@@ -213,3 +225,10 @@ Runs 1 and 2 were made on the working tree while the RTL was being committed, so
 RTL was not recorded. It was close to commit 27da206 and predates the fixes in
 commits 5e6abb6 and 222f8eb (closing a job aborted before its START, the reset of
 ``m_axis_tlast``, and the literal lane select).
+
+Release 1.0 was built and closed in runs 1 to 9 and signed off by run 9; run 12 rebuilt it
+from an empty build folder. Release 1.1, an ECO on run 9's database, took runs 10 (every
+net routed again, superseded), 11 (changed nets against special wires), 13 (the router's
+incremental mode, stopped) and 14 (changed nets against FIXED neighbours, signed off). Run
+15 rebuilt both releases from nothing in one ``make signoff``. Release 2.0, the
+LPDDR5X-8533 grade, starts with run 16's measurement.

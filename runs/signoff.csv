@@ -6,19 +6,19 @@ lzxd,bench_load_end_ns,3914.8
 lzxd,bench_load_start_ns,96.8
 lzxd,bench_peak_bytes_per_cycle,16
 lzxd,bench_rebuild_cycles,578
-lzxd,cell_area_um2,8262.52
+lzxd,cell_area_um2,8262.4
 lzxd,core_area_um2,38832.8
 lzxd,die_area_um2,40601.3
 lzxd,excepted_endpoints,36
 lzxd,exceptions,8
-lzxd,hold_slack_ns,0.000501
+lzxd,hold_slack_ns,0.00154
 lzxd,max_delays_ns,1
 lzxd,period_ns,1
-lzxd,power_mw,73.9008
-lzxd,setup_slack_ns,0.006409
+lzxd,power_mw,73.9014
+lzxd,setup_slack_ns,0.006057
 lzxd,synth_cells,60600
 lzxd,timed_endpoints,33282
-lzxd,wire_length_um,549230
+lzxd,wire_length_um,549171
 lzxd_eco1,bench_cycles,3818
 lzxd_eco1,bench_idle_end_ns,6580.8
 lzxd_eco1,bench_idle_start_ns,4080.8

@@ -95,7 +95,8 @@ if [ ! -x "$out/sim/lzxd_sim" ] || [ "$(cat "$out/sim/stamp" 2> /dev/null)" != "
 fi
 
 # Workload run and its windows
-period_ns=1.0
+# The grade's clk_core period (CORE_PERIOD, ps), as the constraints take it
+period_ns=$(awk -v period="${CORE_PERIOD:-1000}" 'BEGIN { printf "%g", period / 1000 }')
 timeout 600 "$out/sim/lzxd_sim" +test=workload +period_ns=$period_ns > "$out/run.log" 2>&1
 for name in load_start_ns load_end_ns idle_start_ns idle_end_ns; do
     grep -q "^FIGURE $name [0-9.]*$" "$out/run.log" || fail "the workload run printed no FIGURE $name, see $out/run.log"
@@ -122,7 +123,8 @@ fi
 wait
 
 # Each dump must hold every clk_core edge of its window, which shows that no edge driven
-# by the bench was lost from the trace.
+# by the bench was lost from the trace. The bench waits half a period at 1 ps resolution
+# (469 ps at 937.5 ps).
 for window in load idle; do
     eval from=\$${window}_from
     eval to=\$${window}_to
@@ -133,7 +135,8 @@ for window in load idle; do
         id != "" && ($0 == "0" id || $0 == "1" id) { count++ }
         END { print count + 0 }' "$out/$window.vcd")
     awk -v edges="$edges" -v from="$from" -v to="$to" -v period="$period_ns" \
-        'BEGIN { expected = 2 * (to - from) / period; exit !(edges >= expected - 2 && edges <= expected + 2) }' ||
+        'BEGIN { half = int(period * 500 + 0.5) / 1000; expected = (to - from) / half
+            exit !(edges >= expected - 2 && edges <= expected + 2) }' ||
         fail "the $window dump holds $edges values of clk_core over $from to $to ns"
 done
 

@@ -128,6 +128,7 @@ proc expected {name} {
 }
 
 set groups [dict create]
+set pin_shapes [dict create]
 set supply [dict create]
 set signal_pins 0
 foreach term [$master getMTerms] {
@@ -170,6 +171,7 @@ foreach term [$master getMTerms] {
   regexp {^(.*)\[(\d+)\]$} $name -> base bit
   set key [list $base [$term getIoType] $use [join $layers ,] $edge]
   dict lappend groups $key [list $bit {*}$along]
+  dict set pin_shapes $name [lsort [concat {*}[lmap {layer shapes} $boxes {lmap shape $shapes {list $layer {*}$shape}}]]]
 
   lassign [expected $name] want_side want_layer
   if {$want_side eq ""} {
@@ -180,6 +182,50 @@ foreach term [$master getMTerms] {
   }
 }
 check "signal pins found" [expr {$signal_pins > 0}] "none"
+
+# Outline and pins of another release
+# A grade that must drop into the same floorplan gives the database whose outline and pin
+# shapes the abstract must repeat exactly (LEF_PINS_DATABASE).
+if {[info exists ::env(LEF_PINS_DATABASE)] && $::env(LEF_PINS_DATABASE) ne ""} {
+  set reference_db [odb::dbDatabase_create]
+  odb::read_db $reference_db $::env(LEF_PINS_DATABASE)
+  set reference [[$reference_db getChip] getBlock]
+  set die [$reference getDieArea]
+  set scale [expr {double($dbu) / [$reference getDbUnitsPerMicron]}]
+  check "outline of $::env(LEF_PINS_DATABASE)" \
+    [expr {round([$die dx] * $scale) == $width && round([$die dy] * $scale) == $height}] \
+    [format "%.3f x %.3f um there" [expr {[$die dx] / ($dbu / $scale)}] [expr {[$die dy] / ($dbu / $scale)}]]
+  set compared 0
+  set reference_names {}
+  foreach bterm [$reference getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    lappend reference_names $name
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] \
+          [expr {round(([$box xMin] - [$die xMin]) * $scale)}] [expr {round(([$box yMin] - [$die yMin]) * $scale)}] \
+          [expr {round(([$box xMax] - [$die xMin]) * $scale)}] [expr {round(([$box yMax] - [$die yMin]) * $scale)}]]
+      }
+    }
+    if {![dict exists $pin_shapes $name]} {
+      check "pin $name as in the reference" 0 "missing from the abstract"
+      continue
+    }
+    check "pin $name as in the reference" [expr {[lsort $shapes] eq [dict get $pin_shapes $name]}] \
+      "[dict get $pin_shapes $name] in the abstract, [lsort $shapes] in the reference"
+    incr compared
+  }
+  foreach name [dict keys $pin_shapes] {
+    if {$name ni $reference_names} {
+      check "pin $name as in the reference" 0 "not a pin of the reference"
+    }
+  }
+  check "reference pins found" [expr {$compared > 0}] "none"
+  say "Reference $::env(LEF_PINS_DATABASE): $compared signal pins compared shape by shape"
+  odb::dbDatabase_destroy $reference_db
+}
 
 say [format "%-20s %5s %-9s %-7s %-6s %-7s %s" pins count direction use layer edge "position (um)"]
 foreach key [lsort -index 0 [dict keys $groups]] {

@@ -4,6 +4,7 @@
 import argparse
 import bisect
 import fnmatch
+import os
 import re
 import sys
 from pathlib import Path
@@ -231,7 +232,7 @@ def sdc_commands(path):
     return commands
 
 
-def read_constraints(path):
+def read_constraints(path, core_period):
     clocks = {}
     variables = {}
     delays = {}
@@ -239,10 +240,12 @@ def read_constraints(path):
     for section, command in sdc_commands(path):
         words = command.split()
         if words[0] == "create_clock":
-            match = re.search(rf"-name (\w+) -period ({NUMBER})", command)
+            # The grade's core period is a variable of the constraints (CORE_PERIOD).
+            match = re.search(rf"-name (\w+) -period ({NUMBER}|\$core_period)", command)
             if not match:
                 raise CheckError(f"{path}: cannot read '{command}'")
-            clocks[match.group(1)] = {"period": float(match.group(2))}
+            period = core_period if match.group(2) == "$core_period" else float(match.group(2))
+            clocks[match.group(1)] = {"period": period}
         elif words[0] == "create_generated_clock":
             match = re.search(r"-name (\w+) -source \[get_ports (\w+)\] -edges \{(\d+) (\d+) (\d+)\}", command)
             if not match or match.group(2) not in clocks:
@@ -445,6 +448,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("liberty", nargs="?", type=Path, default=Path("build/views/lzxd_slow.lib"))
     parser.add_argument("--sdc", type=Path, default=Path("constraints/func.sdc"))
+    parser.add_argument("--core-period", type=float, default=float(os.environ.get("CORE_PERIOD", "1000")),
+                        help="clk_core period in ps (default: CORE_PERIOD, else 1000 as in the constraints)")
     parser.add_argument("--clock-reports", type=Path, default=Path("build/clock_report"),
                         help="output folder of scripts/clock_report.sh for the same database")
     parser.add_argument("--netlist", type=Path, default=Path("build/views/lzxd.v"),
@@ -458,7 +463,7 @@ def main():
             setattr(arguments, name, ROOT / path)
 
     try:
-        clocks, delays, load = read_constraints(arguments.sdc)
+        clocks, delays, load = read_constraints(arguments.sdc, arguments.core_period)
         name, library, pins = liberty_pins(arguments.liberty, load)
 
         # The view is named for its corner by flow/scripts/timing_view.tcl.

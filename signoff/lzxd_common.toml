@@ -17,15 +17,6 @@ model = ["rtl/macro_models/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macro_models/fakeregfile_64x64.sv"]
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # Ports that the interface fixes
 [[allow]]
 what = "constant_output"

@@ -1,5 +1,5 @@
 # Legal placement and timing repair before the clock tree
-set stage_input 5_1_global.odb
+set stage_input $::env(PLACE_INPUT)
 source [file dirname [info script]]/load.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
