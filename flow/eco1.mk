@@ -64,7 +64,7 @@ $(ECO1_RESULTS)/8_5_eco_hold_slack.txt: $(ECO1_RESULTS)/8_4_eco_edit.odb $(call 
 	$(ORFS_ECO1) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_slack.tcl RUN_LOG_NAME_STEM=8_5_eco_hold_slack run
 	@test -f $@ || { echo "flow: eco_hold_slack wrote no $@"; exit 1; }
 
-$(ECO1_RESULTS)/8_6_eco_hold.odb: $(ECO1_RESULTS)/8_5_eco_hold_slack.txt $(call stamp,flow/scripts/eco_hold.tcl flow/scripts/eco_room.tcl flow/scripts/eco_lib.tcl flow/scripts/eco_route_changed.tcl flow/scripts/eco_route_incremental.tcl flow/scripts/eco_route_scratch.tcl flow/scripts/eco_check_session.tcl flow/scripts/eco_hold_cells.tcl) $(ECO1_SETTINGS)
+$(ECO1_RESULTS)/8_6_eco_hold.odb: $(ECO1_RESULTS)/8_5_eco_hold_slack.txt $(call stamp,flow/scripts/eco_hold.tcl flow/scripts/eco_room.tcl flow/scripts/eco_lib.tcl flow/scripts/eco_route_changed.tcl flow/scripts/eco_route_scratch.tcl flow/scripts/eco_check_session.tcl flow/scripts/eco_hold_cells.tcl) $(ECO1_SETTINGS)
 	@rm -f $@
 	$(ORFS_ECO1) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=8_6_eco_hold \
 	  ECO_START=../base/9_final.odb run
@@ -82,14 +82,13 @@ $(ECO1_RESULTS)/8_8_eco_check.odb: $(ECO1_RESULTS)/8_7_eco_setup.odb $(call stam
 	@test -f $@ || { echo "flow: eco_setup_check wrote no $@"; exit 1; }
 
 # Hold margin top-up on the routed database: delay cells with only their nets routed
-$(ECO1_RESULTS)/8_9_eco_topup.odb: $(ECO1_RESULTS)/8_8_eco_check.odb $(call stamp,flow/scripts/eco_hold_topup.tcl flow/scripts/eco_extract_session.tcl flow/scripts/eco_hold_cells.tcl flow/scripts/eco_room.tcl flow/scripts/eco_lib.tcl flow/scripts/eco_route_changed.tcl flow/scripts/eco_route_incremental.tcl flow/scripts/eco_route_scratch.tcl flow/scripts/eco_check_session.tcl) $(ECO1_SETTINGS)
+$(ECO1_RESULTS)/8_9_eco_topup.odb: $(ECO1_RESULTS)/8_8_eco_check.odb $(call stamp,flow/scripts/eco_hold_topup.tcl flow/scripts/eco_extract_session.tcl flow/scripts/eco_hold_cells.tcl flow/scripts/eco_room.tcl flow/scripts/eco_lib.tcl flow/scripts/eco_route_changed.tcl flow/scripts/eco_route_scratch.tcl flow/scripts/eco_check_session.tcl) $(ECO1_SETTINGS)
 	@rm -f $@
 	$(ORFS_ECO1) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_topup.tcl RUN_LOG_NAME_STEM=8_9_eco_topup \
 	  ECO_START=../base/9_final.odb run
 	@test -f $@ || { echo "flow: eco_hold_topup wrote no $@"; exit 1; }
 
-# The top-up belongs to the routing of the changed nets alone (ECO1_ROUTE in eco1_settings.mk).
-ECO1_LAST = $(if $(filter changed incremental,$(ECO1_ROUTE)),8_9_eco_topup,8_8_eco_check)
+ECO1_LAST = 8_9_eco_topup
 $(ECO1_RESULTS)/9_final.odb: $(ECO1_RESULTS)/$(ECO1_LAST).odb $(call stamp,flow/scripts/final.tcl) $(ECO1_SETTINGS)
 	@rm -f $@
 	$(ORFS_ECO1) RUN_SCRIPT=$(CURDIR)/flow/scripts/final.tcl RUN_LOG_NAME_STEM=9_final FINAL_INPUT=$(ECO1_LAST).odb run

@@ -7,26 +7,19 @@ export ECO1_DELAY_CELL = BUFx2_ASAP7_75t_R
 # Setup that a delay cell costs at SS, including the extra wire
 export ECO1_DELAY_SETUP_COST = 40
 
-# Routing of the hold margin's stage: "all" takes every signal wire off and routes the block
-# from its guides, as in run 10, which left 27,211 nets rerouted against the goal of 215;
-# "changed" routes only the changed nets in a scratch session: the held nets near them
-# (ECO_ROUTE_NEAR) as FIXED regular nets, which the router reads and checks as it does the
-# database's own wires and never moves, and every other held net as special wires (run 14;
-# run 11 held every net as special wires, against which the router's checks missed
-# corner-spacing violations); "incremental" routes them in the router's incremental mode on
-# this database, which did not close in run 13: pins of untouched nets without an access
-# point restarted the routing twice, each iteration took the whole die, and it was stopped
-# (runs/run13_eco.rst). "changed" and "incremental" add the hold top-up on the routed
-# database (stage 8_9). Change it here, so that the stamps see it.
-export ECO1_ROUTE = changed
+# Routing of the hold margin's stage: only the changed nets are routed, in a scratch
+# session, with the held nets near them (ECO_ROUTE_NEAR) as FIXED regular nets, which the
+# router reads and checks as it does the database's own wires and never moves, and every
+# other held net as special wires (run 14). The hold top-up on the routed database (stage
+# 8_9) routes its nets the same way. runs/run10_eco.rst and runs/run13_eco.rst keep the two
+# routings that were dropped.
 # Held nets whose wires come within this many um of the guides of the nets to route are
 # FIXED regular nets in the scratch session; the router keeps the new wires inside their
 # guides, and a wire that strays further is found by the router's check on the database
 # (eco_route_check) and routed again in the next pass
 export ECO_ROUTE_NEAR = 1
-# Router runs of the incremental routing and of a scratch session: a run that stops at pins
-# without an access point (DRT-1231) takes their nets' wires off (incremental) or holds them
-# as special wires (changed), and the router runs again
+# Router runs of a scratch session: a run that stops at pins without an access point
+# (DRT-1231) holds their nets as special wires, and the router runs again
 export ECO_ROUTE_ACCESS_ATTEMPTS = 4
 # Held nets with a pin that the router found without an access point, held as special wires
 # in the scratch session from its first attempt: net7892 (u_copy_engine.staged_line[10]/SE,

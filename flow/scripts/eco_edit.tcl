@@ -145,7 +145,7 @@ foreach inst $::eco_cells {
 }
 
 # Global routing of the changed nets. Their wires are made with the hold margin's, in the
-# detailed routing that ECO1_ROUTE selects (eco_hold.tcl).
+# detailed routing of eco_hold.tcl.
 set list [open $::env(RESULTS_DIR)/8_4_eco_edit_nets.txt w]
 foreach name [lsort [dict keys $::eco_nets]] {
   set net [dict get $::eco_nets $name]

@@ -9,7 +9,6 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/eco_lib.tcl
 source [file dirname [info script]]/eco_room.tcl
 source [file dirname [info script]]/eco_route_changed.tcl
-source [file dirname [info script]]/eco_route_incremental.tcl
 source [file dirname [info script]]/eco_hold_cells.tcl
 
 set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -86,21 +85,9 @@ if {[llength $added]} {
 }
 eco_put_fill $block $fill
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/8_6_eco_hold_congestion.rpt
-# ECO1_ROUTE (eco1_settings.mk): "all" routes every signal net again from its guides
-# (eco_room.tcl), "changed" routes the changed nets alone in a scratch session
-# (eco_route_changed.tcl), "incremental" routes them in the router's incremental mode on
-# this database (eco_route_incremental.tcl).
-if {$::env(ECO1_ROUTE) eq "changed"} {
-  puts "eco: [dict size $nets] nets to route: [llength $added] delay cells, the rest from the edits"
-  eco_route_changed $block [dict keys $nets] 8_6_eco_hold
-} elseif {$::env(ECO1_ROUTE) eq "incremental"} {
-  puts "eco: [dict size $nets] nets to route: [llength $added] delay cells, the rest from the edits"
-  eco_route_incremental $block [dict keys $nets] 8_6_eco_hold
-} elseif {$::env(ECO1_ROUTE) eq "all"} {
-  eco_route_all $block 8_6_eco_hold
-} else {
-  error "eco: ECO1_ROUTE is $::env(ECO1_ROUTE), not all, changed or incremental"
-}
+# The changed nets alone are routed, in a scratch session (eco_route_changed.tcl).
+puts "eco: [dict size $nets] nets to route: [llength $added] delay cells, the rest from the edits"
+eco_route_changed $block [dict keys $nets] 8_6_eco_hold
 global_connect
 write_db $::env(RESULTS_DIR)/8_6_eco_hold.odb
 

@@ -1,7 +1,6 @@
 # Release 1.1 hold margin, top-up on the routed database at FF: the endpoints that the
 # routing of the changed nets and the swaps left within ECO1_HOLD_TARGET get delay cells,
-# and only their nets are routed (eco_route_changed.tcl or eco_route_incremental.tcl, as
-# ECO1_ROUTE says). Routing a delay cell's nets changes the wires of the net that it was
+# and only their nets are routed (eco_route_changed.tcl). Routing a delay cell's nets changes the wires of the net that it was
 # split from, and with them the coupling of their neighbours, so the stage repeats on each
 # new extraction, up to ECO1_TOPUP_ROUNDS rounds.
 set stage_input 8_8_eco_check.odb
@@ -12,7 +11,6 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/eco_lib.tcl
 source [file dirname [info script]]/eco_room.tcl
 source [file dirname [info script]]/eco_route_changed.tcl
-source [file dirname [info script]]/eco_route_incremental.tcl
 source [file dirname [info script]]/eco_hold_cells.tcl
 
 set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -87,11 +85,7 @@ for {set round 1} {1} {incr round} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/8_9_eco_topup_congestion.rpt
   if {[llength $added] == 0} break
   incr total [llength $added]
-  if {$::env(ECO1_ROUTE) eq "incremental"} {
-    eco_route_incremental $block $nets 8_9_eco_topup_$round
-  } else {
-    eco_route_changed $block $nets 8_9_eco_topup_$round
-  }
+  eco_route_changed $block $nets 8_9_eco_topup_$round
   global_connect
 }
 close $report

@@ -112,32 +112,3 @@ proc eco_nearest_leaf {block inst root} {
   }
   return $best
 }
-
-# Detailed routing of the whole block from its guides
-# Routing only the changed nets failed on release 1.0's database. The detailed router
-# routes every net that has guides, and every net keeps the guides of its first routing.
-# With every other net's guides cleared, it stopped at a pin of an untouched net without an
-# access point (DRT-1231); with that net routed as well, it left 496 spacing and short
-# violations after its first pass over the whole die and 403 after the second, 15 minutes
-# a pass. As in release 1.0's ECO, every signal wire is taken off and the router works from
-# the guides, which the incremental global router has brought up to date for the changed
-# nets.
-proc eco_route_all {block prefix} {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "eco: wires of $destroyed nets taken off for the reroute"
-  detailed_route \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) \
-    -output_drc $::env(REPORTS_DIR)/${prefix}_drc.rpt \
-    -verbose 1
-  if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-  }
-}

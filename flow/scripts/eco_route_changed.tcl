@@ -727,3 +727,25 @@ proc eco_route_changed {block names prefix} {
   close $list
   puts "eco: [dict size $routed] nets routed in $pass passes, [llength $released] of them released held nets; every other net kept its wires"
 }
+
+# The signal nets whose wires differ from those of release 1.0's database (ECO_START), for
+# the stage's report; the sign-off's frozen check counts them on its own
+proc eco_rerouted_nets {block} {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db [file join $::env(RESULTS_DIR) $::env(ECO_START)]
+  set start [[$start_db getChip] getBlock]
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    set other [$start findNet [$net getName]]
+    set other_wire [expr {$other eq "NULL" ? "NULL" : [$other getWire]}]
+    if {$wire eq "NULL" && $other_wire eq "NULL"} continue
+    if {$wire eq "NULL" || $other_wire eq "NULL"
+        || [eco_wire_text $wire] ne [eco_wire_text $other_wire]} {
+      lappend changed [$net getName]
+    }
+  }
+  odb::dbDatabase_destroy $start_db
+  return $changed
+}
