@@ -67,7 +67,7 @@ signoff: views flow-floorplan
 	signoff run $(G8533_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/g8533 || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(G8533_RESULTS) OWN_VIEWS=$(VIEWS) \
 	  OWN_DESIGN=$(G8533)/design.json OWN_OUT=_g8533 OWN_UNCHAINED='$(G8533_UNCHAINED)' \
-	  OWN_PERIOD=$(G8533_PERIOD) OWN_PINS=$(FLOW_RESULTS)/2_floorplan.odb || status=1; \
+	  OWN_PERIOD=$(G8533_PERIOD) OWN_PINS=$(FLOW_RESULTS)/2_floorplan.odb OWN_VARIANT=$(G8533_VARIANT) || status=1; \
 	$(PYTHON) scripts/signoff_verdict.py build/signoff/g8533/report.json || status=1; \
 	exit $$status
 
@@ -92,6 +92,9 @@ OWN_OUT =
 OWN_UNCHAINED =
 OWN_PERIOD = 1000
 OWN_PINS =
+# The variant whose floorplan reports the floorplan check reads: release 1.0's for both
+# older releases, since release 1.1 keeps its floorplan
+OWN_VARIANT = $(FLOW_VARIANT)
 own-checks:
 	status=0; \
 	export CORE_PERIOD=$(OWN_PERIOD); \
@@ -106,7 +109,7 @@ own-checks:
 	    --clock-reports build/clock_report$(OWN_OUT) > $(OWN_VIEWS)/liberty_ports_$$corner.txt 2>&1 || status=1; \
 	  cat $(OWN_VIEWS)/liberty_ports_$$corner.txt; \
 	done; \
-	CHECK_UNCHAINED='$(OWN_UNCHAINED)' $(MAKE) --no-print-directory flow-check \
+	CHECK_UNCHAINED='$(OWN_UNCHAINED)' $(MAKE) --no-print-directory flow-check FLOW_VARIANT=$(OWN_VARIANT) \
 	  CHECK_DATABASE=$(abspath $(OWN_RESULTS))/9_final.odb || status=1; \
 	exit $$status
 

@@ -284,6 +284,28 @@ slack is +7.0 ps at FF, +10.8 ps at TT and +17.0 ps at SS, in both modes (run 14
 least margin is on the history macros' ``wd_in`` pins, where a flat analysis at FF should
 look first.
 
+Release 2.0
+-----------
+
+Release 2.0 is the block for the LPDDR5X-8533 memory grade: release 1.1's function and ports
+with ``clk_core`` at 937.5 ps (1066.7 MHz), ``clk_dec`` at 1.875 ns and ``clk_in`` at
+3.75 ns. Its die, core, pins and pin order are release 1.0's, checked by the sign-off's
+frozen check against release 1.0's floorplan and by the abstract check against its pins,
+so the SoC's floorplan takes either grade. Everything inside is built anew from the grade's
+own synthesis: placement, clock tree, routing and timing differ from release 1.1, so its
+views (``make views``, ``build/views``) must be used for it. The port delays outside the
+block and the uncertainties are the same in ps as at 1.0 GHz.
+
+The scan chains are rebuilt by the same stage and are listed by ``scripts/scan_shift.sh`` on
+the grade's database; a test program for release 1.x does not apply unchanged.
+
+Release 2.0 carries 45 groups of spare cells for metal-only ECOs, placed by logic density
+and kept out of the scan chains (the floorplan page gives the mix and its reasons). Their
+names are ``spare_G_I`` (group G, cell I) and their tie cells ``tie_spare_G_lo`` and
+``tie_spare_G_hi``. A fix that uses a spare flop connects its clock pin to the nearest leaf
+of the right tree and times the added load. The page of spare cells lists every group's
+place.
+
 Supply
 ------
 

@@ -349,6 +349,16 @@ flop late, ``irq`` reset by ``rst_core_n`` alone, and the bit 4 enable reset by
 ``rst_dec_n`` alone. The scenarios live in the bench task itself, since the bench reads its
 test streams from ``tests/cases/`` and this test needs none.
 
+Release 2.0 bench
+-----------------
+
+Release 2.0 runs release 1.1's bench unchanged on release 1.1's RTL (the same patches, in a
+copy under ``build/g8533/``), with ``clk_core`` at the grade's period, through the
+configuration ``signoff/lzxd_8533.toml`` (``make g8533-bench``). Its figures in cycles equal
+release 1.1's: 3,818 cycles for the workload, 578 for a rebuild and a peak of 16 bytes per
+core cycle. The bench waits half a period at its 1 ps resolution, so a period of 937.5 ps
+runs as 938 ps in simulation. The cycle counts do not depend on it.
+
 Four-state reset check
 ----------------------
 
@@ -760,10 +770,11 @@ Sign-off verdicts
 ~~~~~~~~~~~~~~~~~
 
 The sign-off command exits 0 when its verdict is ``SIGNOFF OPEN`` (every miss on the pending
-list) or ``SIGNOFF PARTIAL``, so ``make signoff`` does not take its exit status as the
-verdict. After both sign-off runs and our own checks on both databases,
-``scripts/signoff_verdict.py`` reads ``verdict`` from ``build/signoff/full/report.json``
-and ``build/signoff/eco1/report.json`` and fails unless both are ``PASS``. A missing or
+list) or ``SIGNOFF PARTIAL``, so neither ``make signoff`` nor ``make signoff-1.1`` takes its
+exit status as the verdict. After the sign-off runs and our own checks,
+``scripts/signoff_verdict.py`` reads ``verdict`` from each report, release 2.0's
+``build/signoff/g8533/report.json`` or releases 1.0 and 1.1's ``build/signoff/full`` and
+``build/signoff/eco1``, and fails unless every one is ``PASS``. A missing or
 unreadable report, or one without a verdict, fails as well.
 
 The script was seen to fail on bad inputs, in the build folder of runs 9 and 10: it passed

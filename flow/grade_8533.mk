@@ -14,7 +14,7 @@ G8533_UNCHAINED = spare_*
 G8533_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(G8533_VARIANT) DESIGN_JSON=$(G8533_DESIGN) \
   CORE_PERIOD=$(G8533_PERIOD) GRADE=8533 EARLY_CONFIG=$(G8533_CONFIG) CHECK_UNCHAINED='$(G8533_UNCHAINED)'
 
-.PHONY: g8533-src g8533-synth g8533-place g8533-cts g8533-route g8533-flow g8533-views g8533-bench g8533-ci
+.PHONY: g8533-src g8533-synth g8533-place g8533-cts g8533-route g8533-flow g8533-views g8533-bench g8533-ci g8533-picture
 
 # Patched copy of the sources: release 1.1's patches, then the grade's own
 g8533-src: $(G8533)/design.json
@@ -48,6 +48,9 @@ g8533-flow: $(G8533)/design.json
 
 g8533-views: $(G8533)/design.json
 	$(G8533_MAKE) flow-gds flow-views
+
+g8533-picture:
+	$(G8533_MAKE) flow-picture
 
 g8533-bench: $(G8533)/design.json
 	signoff run $(G8533_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/g8533_bench
