@@ -86,7 +86,15 @@ if {[sta::worst_slack_cmd "min"] < 0} {
 # does not load; run 6 missed by up to 5.5 ps in func and 12.2 ps in shift at FF on
 # div_sync, scan_in[1] and s_axil_rready where this session read +0.3 ps. Each such load
 # pin gets BUFx2 delay buffers, one at a time, up to four.
+# ECO_PORT_HOLD_CLOCK_MARGIN raises the margin for the ports of one clock, as clock and
+# margin pairs, because in mode shift the budgets count from the mean arrival of every flop,
+# which can lie well before a late clock's own mean.
 set port_buffers 0
+set port_margins [dict create]
+if {[info exists ::env(ECO_PORT_HOLD_CLOCK_MARGIN)]} {
+  set port_margins $::env(ECO_PORT_HOLD_CLOCK_MARGIN)
+}
+set port_margin_max [tcl::mathfunc::max $::env(ECO_PORT_HOLD_MARGIN) {*}[dict values $port_margins]]
 # The clock ports and the case-analysis ports are left out: from a port that reaches the
 # clock mux the path search did not end (run 6).
 set data_inputs {}
@@ -96,14 +104,24 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 # The endpoints are read out first, since a new buffer invalidates the path objects.
-set endpoints [lmap path [find_timing_paths -from $data_inputs -path_delay min \
-  -slack_max $::env(ECO_PORT_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] \
-  {get_full_name [get_property $path endpoint]}]
-foreach endpoint $endpoints {
+set endpoints {}
+foreach path [find_timing_paths -from $data_inputs -path_delay min \
+  -slack_max $port_margin_max -group_path_count 1000 -endpoint_path_count 1] {
+  set clock [get_full_name [get_property $path startpoint_clock]]
+  set margin $::env(ECO_PORT_HOLD_MARGIN)
+  if {[dict exists $port_margins $clock]} {
+    set margin [dict get $port_margins $clock]
+  }
+  if {[get_property $path slack] <= $margin} {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] $margin]
+  }
+}
+foreach entry $endpoints {
+  lassign $entry endpoint margin
   set pin [get_pins -quiet $endpoint]
   if {$pin eq ""} continue
   for {set count 0} {$count < 4} {incr count} {
-    if {[get_property $pin slack_min] >= $::env(ECO_PORT_HOLD_MARGIN)} break
+    if {[get_property $pin slack_min] >= $margin} break
     start_incremental
     # named here, since insert_buffer stopped in makeNewInstName when left to name them
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \

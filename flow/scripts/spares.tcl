@@ -97,7 +97,9 @@ foreach bin [lsort [dict keys $share]] {
     set members {}
     dict for {value tie} $tie_masters {
       lappend members [list tie_spare_${group}_$value $tie]
-      odb::dbNet_create $block tie_spare_${group}_$value
+      # A net named like a cell stops Yosys and the SPEF reader (run 18), so the tie
+      # nets take a suffix.
+      odb::dbNet_create $block tie_spare_${group}_${value}_net
     }
     set index 0
     foreach {master count} $mix {
@@ -121,9 +123,9 @@ foreach bin [lsort [dict keys $share]] {
       set value [expr {[regexp {^(NOR|OR|BUF)} [$master getName]] ? "hi" : "lo"}]
       foreach iterm [[$block findInst $name] getITerms] {
         if {[string match tie_* $name] && [$iterm isOutputSignal]} {
-          $iterm connect [$block findNet $name]
+          $iterm connect [$block findNet ${name}_net]
         } elseif {[$iterm isInputSignal]} {
-          $iterm connect [$block findNet tie_spare_${group}_$value]
+          $iterm connect [$block findNet tie_spare_${group}_${value}_net]
         }
       }
     }
@@ -137,12 +139,17 @@ global_connect
 # because the tree builder stops (ODB-0370) on a dont-touch flop whose clock pin it must
 # reconnect. With their clocks tied, no repair step has a reason to change them.
 set_dont_touch [get_cells $combinational]
-set_dont_touch [get_nets tie_spare_*]
+set_dont_touch [get_nets tie_spare_*_net]
 
 # Checks
 set expected [expr {$groups * [tcl::mathop::+ {*}[lmap {master count} $mix {set count}]]}]
 if {[llength [get_cells spare_*]] != $expected || $group != $groups} {
   error "spares: [llength [get_cells spare_*]] spares in $group groups, expected $expected in $groups"
+}
+foreach net [get_nets tie_spare_*] {
+  if {[get_cells -quiet [get_full_name $net]] ne ""} {
+    error "spares: net [get_full_name $net] has the name of a cell"
+  }
 }
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
