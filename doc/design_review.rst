@@ -264,20 +264,23 @@ and the review of release 1.1's records gave rows V1 to V3.
      - high
      - Release 1.1's routed tree measures 305.1 ps (run 14), so the structure stays; the
        enable row is rederived from that arrival (about 600 ps).
-     - Clock report and sign-off setup on the grade's routed database (run 18).
+     - Clock report of run 18: clk_core flops 265.6 to 320.8 ps at SS; sign-off setup
+       +5.1 ps at SS.
    * - G2
      - The crossings were all given 907.5 ps. With the capturing clock's uncertainty,
        clk_core into clk_dec has 877.5 ps and into clk_in 817.5 ps, and the clk_dec and
        clk_in pair was missing.
      - medium
      - Table split by direction, with the skew between the trees on top.
-     - Sign-off setup at SS and the crossing skew of the clock report (run 18).
+     - Sign-off setup at SS (+5.1 ps) and the clock report's crossing skew (39.5 ps at
+       most) of run 18.
    * - G3
      - The history read budget left out the 5% derate that the copy engine row applies:
        (937.5 - 240 - 30 - 25) / 1.05 is 612 ps, not 640.
      - medium
      - Rows rederived on one method (about 610 ps; decode loop about 1.45 ns).
-     - Sign-off setup at SS (run 18); the path was measured after the tree in run 16.
+     - Sign-off setup at SS of run 18 (+5.1 ps); the path was measured after the tree in
+       run 16.
    * - G4
      - Hold is repaired at FF in func only. A scan hop from a clk_core_gated flop to a
        clk_dec_gated flop whose leaf is 40 ps later would miss by 28 ps in shift, and SS is
@@ -285,8 +288,12 @@ and the review of release 1.1's records gave rows V1 to V3.
      - medium
      - A chain never leaves its clock net, so no such hop exists, and FF has the least
        hold (release 1.0: the same worst path in both modes, 1.5 ps at FF and 14.9 ps at
-       SS). The sign-off holds 5 ps at SS, TT and FF in both modes as goals.
-     - Sign-off hold goals of ``signoff/lzxd_8533.toml`` (run 18).
+       SS). The sign-off holds 5 ps at SS, TT and FF in both modes as goals. Run 18 then
+       missed in shift on another path, the input stream's ports (-2.8 ps at FF), whose
+       budget in shift counts from every flop's mean arrival, 23 ps before ``clk_in``'s:
+       the ECO gives those ports 35 ps of hold in func.
+     - Sign-off hold goals of ``signoff/lzxd_8533.toml``: run 18 missed (shift FF -2.8 ps,
+       TT +5.0 ps); run 19 repeats them with the fix.
    * - G5
      - A writable register bit needs a decode, an enable mux with its inverter, a reset
        gate and a read term, six gates, not three, and the spare flop has no reset pin and
@@ -307,7 +314,7 @@ and the review of release 1.1's records gave rows V1 to V3.
      - The count left out the tie cells: 45 groups are 675 cells with them, not 585.
      - low
      - Count stated with the ties, against the placed cells (1.1%).
-     - Spare report of run 18 (``5_2_spares.txt``).
+     - Spare report of run 18 (``5_2_spares.txt``): 585 spares and 90 tie cells.
    * - G8
      - The specification's ``m_axis_tready`` budget was 650 ps (1000 - 350), without the
        30 ps uncertainty that the grade table takes.
@@ -327,7 +334,7 @@ and the review of release 1.1's records gave rows V1 to V3.
        stream 250 ps.
      - low
      - Figures given in the grade table.
-     - Sign-off port budgets (run 18).
+     - Sign-off port budgets of run 18 (slack met in func at SS).
    * - V1
      - ``runs/signoff.csv`` held release 1.0's figures from run 8 (setup +6.4 ps, hold
        +0.5 ps), not the released run 9's (+6.1, +1.5 ps).
@@ -341,7 +348,9 @@ and the review of release 1.1's records gave rows V1 to V3.
      - low
      - Both removed; runs 10 and 13's records keep what they were and why they were
        dropped.
-     - Release 1.1's ECO stages rerun on run 15's build: the same final database (run 17).
+     - ``make signoff-1.1`` on a fresh clone with an empty build folder, which must give
+       run 14's final database byte for byte; not run yet (a rerun of the ECO stages alone
+       was started on a copy of run 15's build and stopped to free memory for run 18).
    * - V3
      - The README retold the run history in its status and closed list.
      - low

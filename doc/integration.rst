@@ -301,10 +301,11 @@ the grade's database; a test program for release 1.x does not apply unchanged.
 
 Release 2.0 carries 45 groups of spare cells for metal-only ECOs, placed by logic density
 and kept out of the scan chains (the floorplan page gives the mix and its reasons). Their
-names are ``spare_G_I`` (group G, cell I) and their tie cells ``tie_spare_G_lo`` and
-``tie_spare_G_hi``. A fix that uses a spare flop connects its clock pin to the nearest leaf
-of the right tree and times the added load. The page of spare cells lists every group's
-place.
+names are ``spare_G_I`` (group G, cell I), their tie cells ``tie_spare_G_lo`` and
+``tie_spare_G_hi``, and the tie nets ``tie_spare_G_lo_net`` and ``tie_spare_G_hi_net``. A fix that uses a spare flop connects its clock pin to the nearest leaf
+of the right tree and times the added load. The page "Spare cells of release 2.0"
+(``doc/spare_cells.rst``, written by ``make g8533-spare-page`` from the final DEF) lists
+every group's place.
 
 Supply
 ------

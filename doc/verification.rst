@@ -766,6 +766,30 @@ one seed of one case. In ``make signoff`` it runs on each release's routed datab
 its extracted SPEF (``9_final.spef``); in run 15 it passed on both (5.7%: 0.971 of 17.000 mW
 on release 1.0, 0.972 of 17.007 mW on release 1.1).
 
+Release 2.0's checks
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs the same scripts on release 2.0's database with the grade's period in
+``CORE_PERIOD``, which the constraints, the clock report, the idle power run and the
+Liberty port comparison read. The spare flops stand outside the chains (``spare_*`` is the
+floorplan check's list of flops outside them), and the floorplan check reads the grade's own
+floorplan reports.
+
+The abstract check also compares the abstract with a reference database, release 1.0's
+floorplan, pin by pin and shape by shape (``LEF_PINS_DATABASE``). Release 1.1's abstract of
+run 15 passed it (345 signal pins compared). It failed on a copy of that abstract with
+``irq`` moved by 48 nm and on a reference database that does not exist.
+
+The idle power run waits half a period at 1 ps resolution, so the edge count that proves
+the dumps complete allows for 469 ps half periods. On release 1.1's database of run 15,
+with ``CORE_PERIOD=937.5``, the run passed (5.7% of full load). The spare stage fails when
+a tie net has the name of a cell (seen with the naming of run 18), since Yosys, Icarus,
+Verilator and the SPEF reader refuse or misread such a netlist.
+
+On run 18's database the SLVT share, clock report, reset check, abstract check, Liberty
+ports at SS and FF and floorplan check passed; the scan shift and idle power netlists did
+not build, for the naming above.
+
 Sign-off verdicts
 ~~~~~~~~~~~~~~~~~
 

@@ -218,6 +218,41 @@ are estimates. The sign-off figures of each recorded run are in ``signoff.csv``.
      - 8,349
      - ``run16_measure.rst``
 
+   * - 17
+     - as run 18, in the working build folder at commit 143c7ad
+     - detailed route, iteration 1; stopped to give its cores and memory to run 18, which
+       repeats it from a fresh clone (18,430 violations after iteration 0 in both)
+     - +10.6 at global route
+     - 0 after repair
+     - not repaired
+     - 0
+     - not finished
+     - 8,420 at global route
+     - none; superseded by run 18
+
+   * - 18
+     - 83a9f55 with release 1.1's patches, at 937.5 ps, flow of 40ae4a0, fresh clone with
+       an empty build folder
+     - release 2.0: sign-off fails (tie nets named like their cells; hold in shift on the
+       input stream's ports)
+     - +5.1
+     - 0
+     - -2.8 (shift, FF); +5.2 (func, FF)
+     - 0
+     - 0 router violations, sign-off drc passes
+     - 8,432
+     - ``run18_route.rst``
+   * - 19
+     - as run 18, flow of 1baebf6, in run 18's build folder from the spare stage on
+     - in progress when this table was written
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - none yet
+
 Diagnostics that ran no flow stage: ``check_tiles.rst`` (where the router's own check puts
 its markers, measured on run 9's and run 14's databases).
 
