@@ -367,6 +367,8 @@ had no miss at placement, nor after the clock tree, when the history read to the
 the output stage's ``line_ready`` to the copy engine's issue registers joined the list.
 The flow's own repair cleared all of it: 37 endpoints at -4 ps after placement, none after
 the clock tree's repair, and at global route a worst slack of +13 ps with 10.5% SLVT cells.
+Routed with the spare cells in (run 18), the grade met setup at SS with +5.1 ps and 10.4%
+SLVT cells.
 
 Changes for the grade
 ~~~~~~~~~~~~~~~~~~~~~

@@ -140,8 +140,8 @@ pytest. Only a SIGNOFF PASS from `signoff` counts as signed off. `scripts/setup.
 CI runs the model tests, the benches of all three releases (release 1.0's with coverage and
 mutants), the reset check and release 2.0's flow through placement with its checks and the
 early sign-off. It no longer runs release 1.0's flow through placement, which `make
-signoff-1.1` covers. A fresh clone of commit 96da26b with an empty build folder and an
-empty HOME passed it: 8 of 8 steps in 1,128 s on 7 cores, beside a flow run.
+signoff-1.1` covers. A fresh clone of commit f922e15 with an empty build folder and an
+empty HOME passed it: 8 of 8 steps in 1,173 s on 7 cores, beside a flow run.
 
 The build folder `build/` may be a link to a cache folder. Every result is rebuilt from
 committed files.
