@@ -293,7 +293,7 @@ and the review of release 1.1's records gave rows V1 to V3.
        budget in shift counts from every flop's mean arrival, 23 ps before ``clk_in``'s:
        the ECO gives those ports 35 ps of hold in func.
      - Sign-off hold goals of ``signoff/lzxd_8533.toml``: run 18 missed (shift FF -2.8 ps,
-       TT +5.0 ps); run 19 repeats them with the fix.
+       TT +5.0 ps); run 19 met them (+5.5 ps at FF in both modes).
    * - G5
      - A writable register bit needs a decode, an enable mux with its inverter, a reset
        gate and a read term, six gates, not three, and the spare flop has no reset pin and

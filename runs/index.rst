@@ -244,14 +244,15 @@ are estimates. The sign-off figures of each recorded run are in ``signoff.csv``.
      - ``run18_route.rst``
    * - 19
      - as run 18, flow of 1baebf6, in run 18's build folder from the spare stage on
-     - in progress when this table was written
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - none yet
+     - release 2.0: SIGNOFF PASS on its database with ``--record`` (``make signoff``'s
+       own run lacked only the record rows)
+     - +6.7
+     - 0
+     - +5.5 (FF, both modes)
+     - 0
+     - 0 router violations, sign-off drc passes
+     - 8,439
+     - ``run19_route.rst``
 
 Diagnostics that ran no flow stage: ``check_tiles.rst`` (where the router's own check puts
 its markers, measured on run 9's and run 14's databases).

@@ -19,6 +19,26 @@ lzxd,setup_slack_ns,0.006057
 lzxd,synth_cells,60600
 lzxd,timed_endpoints,33282
 lzxd,wire_length_um,549171
+lzxd_8533,bench_cycles,3818
+lzxd_8533,bench_idle_end_ns,6172.7
+lzxd_8533,bench_idle_start_ns,3827.7
+lzxd_8533,bench_load_end_ns,3672
+lzxd_8533,bench_load_start_ns,90.8
+lzxd_8533,bench_peak_bytes_per_cycle,16
+lzxd_8533,bench_rebuild_cycles,578
+lzxd_8533,cell_area_um2,8439.21
+lzxd_8533,core_area_um2,38832.8
+lzxd_8533,die_area_um2,40601.3
+lzxd_8533,excepted_endpoints,36
+lzxd_8533,exceptions,8
+lzxd_8533,hold_slack_ns,0.005546
+lzxd_8533,max_delays_ns,0.9375
+lzxd_8533,period_ns,0.9375
+lzxd_8533,power_mw,78.6551
+lzxd_8533,setup_slack_ns,0.006699
+lzxd_8533,synth_cells,60566
+lzxd_8533,timed_endpoints,33286
+lzxd_8533,wire_length_um,557903
 lzxd_eco1,bench_cycles,3818
 lzxd_eco1,bench_idle_end_ns,6580.8
 lzxd_eco1,bench_idle_start_ns,4080.8

@@ -8,37 +8,38 @@ AXI4-Stream. It is implemented flat in ASAP7 as one level, `lzxd`, with twelve S
 in two grades: 1.0 GHz (releases 1.0 and 1.1) and 1066.7 MHz for the SoC's LPDDR5X-8533
 memory grade (release 2.0), with the same outline and pins.
 
-![Final layout of release 1.1 (run 14), drawn from its GDS: history banks along the south edge, table macros north-west, input buffer west, NoC port east, pins marked by port group](runs/run14_eco.png)
+![Final layout of release 2.0 (run 19), drawn from its GDS: history banks along the south edge, table macros north-west, input buffer west, NoC port east, pins marked by port group](runs/run19_route.png)
 
 ## Targets against results
 
-Release 2.0 is not signed off. Its column gives run 18, the first build from an empty build
-folder, whose sign-off failed on the spare tie nets' names and on hold in mode shift (see
-the open items); run 19 repeats it with the fixes.
+Release 2.0's column is run 19, whose database ends SIGNOFF PASS; release 2.0 is not
+released yet, because the uninterrupted `make signoff` from an empty build folder has not
+run with the fixes (see the open items).
 
-| Target | Specification | Release 1.0 (run 9) | Release 1.1 (run 14) | Release 2.0 (run 18, not signed off) |
+| Target | Specification | Release 1.0 (run 9) | Release 1.1 (run 14) | Release 2.0 (run 19) |
 |---|---|---|---|---|
-| Main clock at SS, setup with 5% OCV | 1.0 GHz (1066.7 MHz for 2.0) | WNS +6.1 ps | WNS +6.1 ps | WNS +5.1 ps |
+| Main clock at SS, setup with 5% OCV | 1.0 GHz (1066.7 MHz for 2.0) | WNS +6.1 ps | WNS +6.1 ps | WNS +6.7 ps |
 | Divided clocks | half and a quarter of the main clock | no setup miss | no setup miss | no setup miss |
-| Hold at SS, TT and FF | no violation | worst +1.5 ps (FF) | worst +7.0 ps (FF), +10.8 (TT), +17.0 (SS) | func +5.2 (FF), +13.5 (TT), +20.4 (SS); shift -2.8 (FF), miss |
-| Hold margin for the SoC (goal of 1.1 and 2.0) | +5 ps at every corner, both modes | not a goal | +7.0 ps at FF, met in both modes | missed in shift at FF and TT |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 305.1 / 294.5 / 283.6 ps at SS | 305.1 / 294.5 / 283.5 ps at SS | 320.8 / 293.2 / 307.6 ps at SS |
+| Hold at SS, TT and FF | no violation | worst +1.5 ps (FF) | worst +7.0 ps (FF), +10.8 (TT), +17.0 (SS) | worst +5.5 ps (FF), +15.6 (TT), +9.5 (SS) |
+| Hold margin for the SoC (goal of 1.1 and 2.0) | +5 ps at every corner, both modes | not a goal | +7.0 ps at FF, met in both modes | +5.5 ps at FF, met in both modes |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 305.1 / 294.5 / 283.6 ps at SS | 305.1 / 294.5 / 283.5 ps at SS | 320.6 / 291.5 / 307.9 ps at SS |
 | Skew within a domain | 80 ps or less | 43.0 ps (SS) | 43.1 ps (SS) | 55.2 ps (SS) |
-| Skew at crossing flops | 80 ps or less | 41.0 ps (SS) | 41.0 ps (SS) | 39.5 ps (SS) |
-| Clock slew | 60 ps at TT | 37.1 ps | 37.1 ps | 34.9 ps |
+| Skew at crossing flops | 80 ps or less | 41.0 ps (SS) | 41.0 ps (SS) | 40.1 ps (SS) |
+| Clock slew | 60 ps at TT | 37.1 ps | 37.1 ps | 34.3 ps |
 | Slew and capacitance | Liberty and SDC limits | 0 pins over | 0 pins over | 0 pins over |
-| Idle power | 15% of full load or less | 5.7% | 5.7% | not measured (netlist did not build) |
+| Idle power | 15% of full load or less | 5.7% | 5.7% | not measured: the script stopped (open) |
+| Power on the workload | not specified | 73.90 mW at TT | 73.91 mW at TT | 78.66 mW at TT |
 | SLVT share | 35% of cells or less | 9.4% | 9.3% | 10.4% |
-| Outline and pins | 40,400 to 40,800 um2, 1.6:1; release 1.0's pins for 2.0 | 40,601.3 um2, 1.600 | unchanged (frozen) | 40,601.3 um2; every pin shape equal to release 1.0's (LEF check) |
+| Outline and pins | 40,400 to 40,800 um2, 1.6:1; release 1.0's pins for 2.0 | 40,601.3 um2, 1.600 | unchanged (frozen) | unchanged (frozen against release 1.0's floorplan) |
 | Routing layers | M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 router violations | M2 to M7, 0 router violations |
-| Static IR drop | 2.5% or less per rail | 0.91% | 0.91% | not measured (netlist did not read) |
+| Static IR drop | 2.5% or less per rail | 0.91% | 0.91% | 0.74% |
 | DRC and LVS | no class beyond a stock block's | pass | pass | pass |
-| Cells | about 50,000 (bound 100,000) | 61,578 routed | 61,694 routed | 63,201 routed, 585 spares and 90 tie cells in |
+| Cells | about 50,000 (bound 100,000) | 61,578 routed | 61,694 routed | 63,306 routed, 585 spares and 90 tie cells in |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass; 96.1%, 95.6%; 26 of 30, 20 of 20 | pass on the patched RTL; as 1.0 | pass on release 1.1's RTL at the grade's period; coverage and mutants pass |
-| Equivalence | netlist equals the synthesised RTL | pass | pass (patched RTL) | not judged (netlist did not read) |
+| Equivalence | netlist equals the synthesised RTL | pass | pass (patched RTL) | pass |
 | Four-state reset check | no control output unknown | pass | pass | pass |
-| Scan shift | every chain shifts | 8 chains, 7,475 flops | 8 chains, 7,475 flops | not run (netlist did not build) |
-| Liberty views | arcs within the port budgets | 7 of 7 groups | 7 of 7 groups | 7 of 7 groups, SS and FF |
+| Scan shift | every chain shifts | 8 chains, 7,475 flops | 8 chains, 7,475 flops | 8 chains, 7,476 flops (45 spare flops outside) |
+| Abstract and Liberty views | pins on their sides; arcs within the port budgets | pass; 7 of 7 groups | pass; 7 of 7 groups | pass, every pin shape equal to release 1.0's; 7 of 7 groups, SS and FF |
 | Peak output rate | 16 bytes per core cycle | 16.00 | 16.00 | 16.00 (bench) |
 
 ## Releases
@@ -47,7 +48,7 @@ the open items); run 19 repeats it with the fixes.
 |---|---|---|---|
 | 1.0 | b0a9b8a | RTL frozen at 83a9f55 and the flow of 6850d58; `make views-1.0` | run 9, SIGNOFF PASS; rebuilt byte for byte by runs 12 and 15 |
 | 1.1 | f20e211 | an ECO on release 1.0's database: `IRQ_ENABLE` bit 4 raises `irq` on `STATUS.SYNC_MISMATCH` (interface page, revision 1.1) and 5 ps of hold margin; `make views-1.1` | run 14, SIGNOFF PASS; rebuilt byte for byte by run 15 |
-| 2.0 | not released | release 1.1's RTL with `clk_core` at 937.5 ps (1066.7 MHz), built from its own synthesis in release 1.0's floorplan and pins, with 45 groups of spare cells (585 cells) and 5 ps of hold margin as a goal; no RTL change; `make views` | not signed off: run 18 failed, run 19 in progress |
+| 2.0 | not released | release 1.1's RTL with `clk_core` at 937.5 ps (1066.7 MHz), built from its own synthesis in release 1.0's floorplan and pins, with 45 groups of spare cells (585 cells) and 5 ps of hold margin as a goal; no RTL change; `make views` | run 19's database (flow of 1baebf6): SIGNOFF PASS with `--record`; the uninterrupted build from an empty folder is still to run |
 
 Release 1.0 builds from `rtl/` and the flow stages of `flow/flow.mk`, judged by
 `signoff/lzxd.toml`. Release 1.1's RTL and bench changes are patches in `eco/` that make
@@ -63,30 +64,35 @@ builds and signs off releases 1.0 and 1.1 as before.
 ## What is closed and what is open
 
 The figures of releases 1.0 and 1.1 come from runs 9 and 14, repeated byte for byte by run
-15 at commit 61d30f2; release 2.0's come from run 18 at commit 40ae4a0. The run history is in
-`runs/index.rst` and its records.
+15 at commit 61d30f2; release 2.0's come from run 19, the flow of commit 1baebf6. The run
+history is in `runs/index.rst` and its records.
 
 Closed:
 
 - Releases 1.0 and 1.1: SIGNOFF PASS with every goal and every project script, and both
   rebuilt from an empty build folder in one uninterrupted `make signoff` (run 15).
-- RTL freeze at 83a9f55; releases 1.1 and 2.0 change it only through `eco/`.
-- Release 2.0's timing at 937.5 ps: run 16 measured every miss on clk_core in the copy
-  engine and the output stage and the flow's repair closing them, so the grade keeps the
-  floorplan, clock structure and RTL; run 18 met setup at SS (+5.1 ps) with 0 router
-  violations, drc and lvs passing and the outline and every pin equal to release 1.0's.
-  The plan was reviewed (rows G1 to G10 of `doc/design_review.rst`).
+- RTL freeze at 83a9f55; releases 1.1 and 2.0 change it only through `eco/`, and release
+  2.0 needs no patch of its own.
+- Release 2.0's database: run 19 ends `SIGNOFF PASS lzxd_8533: 29 passed` (with
+  `--record`, whose rows are in `runs/signoff.csv`), with setup +6.7 ps at SS, hold of
+  5 ps or more at SS, TT and FF in both modes, frozen outline, pins and pin order, and
+  every project script but the idle power passing (scan shift, SLVT share, clock report,
+  reset check, LEF check, Liberty ports at SS and FF, floorplan check). Run 16's measurement showed the misses and that cell choice closes them; the
+  plan was reviewed (rows G1 to G10 of `doc/design_review.rst`).
 - The constraints' core period variable leaves release 1.0's synthesis and floorplan byte
-  for byte as before (run 18 rebuilt both beside the grade).
+  for byte as before (runs 18 and 19 rebuilt both beside the grade).
 
 Open:
 
-- Release 2.0 is not signed off. Run 18's tie nets carried their cells' names, which
-  stopped the netlist checks, parasitics, scan shift and idle power, and hold in mode
-  shift missed on the input stream's ports (-2.8 ps at FF). Commit 1baebf6 fixes both and
-  raises the hold target; run 19 repeats the build from the spare stage. Still to come:
-  SIGNOFF PASS, the grade's row in `runs/signoff.csv`, and one uninterrupted `make
-  signoff` from an empty build folder.
+- Release 2.0 is not released: one uninterrupted `make signoff` on a fresh clone of the
+  release commit with an empty build folder (about 3 hours at 8 threads, run 18's time) has
+  not run since the fixes; run 19 built its database in run 18's folder from the spare
+  stage on, and its own `make signoff` verdict failed only on the record rows that it
+  lacked then.
+- Release 2.0's idle power: `scripts/idle_power.sh` stopped in its power analysis on run
+  19's database (`Error: idle_power.tcl, 101 stoll`) after both activity dumps were
+  written; on release 1.1's database at the grade's period it passes (5.7%). Cause not found
+  yet; listed in `signoff/pending`.
 - Releases 1.0 and 1.1 through `make signoff-1.1` on a fresh clone with an empty build
   folder, with the constraints' period variable, the ECO's per-clock port margin and
   without release 1.1's two unused routing modes: not run yet.
