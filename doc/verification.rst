@@ -782,7 +782,20 @@ run 15 passed it (345 signal pins compared). It failed on a copy of that abstrac
 
 The idle power run waits half a period at 1 ps resolution, so the edge count that proves
 the dumps complete allows for 469 ps half periods. On release 1.1's database of run 15,
-with ``CORE_PERIOD=937.5``, the run passed (5.7% of full load). The spare stage fails when
+with ``CORE_PERIOD=937.5``, the run passed (5.7% of full load).
+
+On release 2.0's database of run 19 OpenROAD stopped in ``read_vcd`` with ``stoll``. The
+dumps also hold the testbench's real variables (period, drive delay, watchdog and the dump
+window's bounds), outside the design's scope. OpenSTA's VCD reader takes the code of a real
+value as the next token, and a code that starts with ``#`` is read as a time: the grade's
+netlist has more signals, so its watchdog got the code ``#D,`` (release 1.1's dumps gave the
+real variables codes such as ``;J,``). The script now removes the real variables from both
+dumps, then fails on any line after the definitions that is not a time, a scalar or vector
+value or a dump keyword. That check fails on the grade's original load dump (``line 611592:
+r0.9375 }C,``). With it the script passed on run 19's database: 5.8% of full load (1.039 of
+17.922 mW), 234,984 pins annotated in each dump, none missing.
+
+The spare stage fails when
 a tie net has the name of a cell (seen with the naming of run 18), since Yosys, Icarus,
 Verilator and the SPEF reader refuse or misread such a netlist.
 

@@ -89,7 +89,10 @@ The idle power run simulated the workload on the netlist and wrote both dumps (l
 3,672.0 ns, idle 3,827.7 to 6,172.7 ns, bench passing), and then OpenROAD stopped with
 ``Error: idle_power.tcl, 101 stoll``. The same script passed on release 1.1's database with
 ``CORE_PERIOD=937.5`` (5.7%), so the cause lies in something the grade's netlist or dumps
-add; it was not found in this session and stands in ``signoff/pending``. The verdict failed
+add; it was not found in this session and stands in ``signoff/pending``. (Found afterwards:
+the dumps' real variables from the testbench, one of whose codes, ``#D,``, OpenSTA's VCD
+reader took for a time. The script now removes them; on this database it then passed at
+5.8% of full load, 1.039 of 17.922 mW. See "Idle power" in ``doc/verification.rst``.) The verdict failed
 because ``make signoff``'s own sign-off ran before the record rows existed.
 
 Not done

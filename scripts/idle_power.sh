@@ -140,6 +140,25 @@ for window in load idle; do
         fail "the $window dump holds $edges values of clk_core over $from to $to ns"
 done
 
+# The dumps also hold the bench's real variables (its period, drive delay, watchdog and the
+# window's bounds), which lie outside the design's scope. OpenSTA's VCD reader takes the
+# code of a real value as the next token and, when that code starts with '#', reads it as
+# a time and stops with "stoll" (release 2.0's load dump, whose watchdog code is '#D,').
+# The real variables are removed, and every line after the definitions must then be a
+# time, a scalar or vector value, or a dump keyword, or the script fails.
+for window in load idle; do
+    awk 'BEGIN { body = 0 }
+        !body && $1 == "$var" && $2 == "real" { next }
+        !body { print; if ($1 == "$enddefinitions") body = 1; next }
+        /^r/ { next }
+        { print }' "$out/$window.vcd" > "$out/$window.vcd.tmp" && mv "$out/$window.vcd.tmp" "$out/$window.vcd" ||
+        fail "the real variables could not be removed from the $window dump"
+    bad=$(awk 'body && !/^(#[0-9]+|[01xzXZ][!-~]+|[bB][01xzXZ]+ [!-~]+|\$(dumpvars|dumpall|dumpon|dumpoff|end)|)$/ { print NR ": " $0; exit }
+        $1 == "$enddefinitions" { body = 1 }' "$out/$window.vcd")
+    [ -z "$bad" ] || fail "the $window dump holds a line that the power analysis cannot read, line $bad"
+    grep -q '^\$enddefinitions' "$out/$window.vcd" || fail "the $window dump has no end of definitions"
+done
+
 # Power at the typical corner, as the sign-off power check takes it
 flow_variable() {
     make -s --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/config.mk" "print-$1" |

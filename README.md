@@ -27,7 +27,7 @@ run with the fixes (see the open items).
 | Skew at crossing flops | 80 ps or less | 41.0 ps (SS) | 41.0 ps (SS) | 40.1 ps (SS) |
 | Clock slew | 60 ps at TT | 37.1 ps | 37.1 ps | 34.3 ps |
 | Slew and capacitance | Liberty and SDC limits | 0 pins over | 0 pins over | 0 pins over |
-| Idle power | 15% of full load or less | 5.7% | 5.7% | not measured: the script stopped (open) |
+| Idle power | 15% of full load or less | 5.7% | 5.7% | 5.8% (run 19's database, script of 2026-12-26) |
 | Power on the workload | not specified | 73.90 mW at TT | 73.91 mW at TT | 78.66 mW at TT |
 | SLVT share | 35% of cells or less | 9.4% | 9.3% | 10.4% |
 | Outline and pins | 40,400 to 40,800 um2, 1.6:1; release 1.0's pins for 2.0 | 40,601.3 um2, 1.600 | unchanged (frozen) | unchanged (frozen against release 1.0's floorplan) |
@@ -76,8 +76,9 @@ Closed:
 - Release 2.0's database: run 19 ends `SIGNOFF PASS lzxd_8533: 29 passed` (with
   `--record`, whose rows are in `runs/signoff.csv`), with setup +6.7 ps at SS, hold of
   5 ps or more at SS, TT and FF in both modes, frozen outline, pins and pin order, and
-  every project script but the idle power passing (scan shift, SLVT share, clock report,
-  reset check, LEF check, Liberty ports at SS and FF, floorplan check). Run 16's measurement showed the misses and that cell choice closes them; the
+  every project script passing (scan shift, SLVT share, clock report, idle power 5.8%,
+  reset check, LEF check, Liberty ports at SS and FF, floorplan check; the idle power
+  script needed a fix for OpenSTA's VCD reader, see `doc/verification.rst`). Run 16's measurement showed the misses and that cell choice closes them; the
   plan was reviewed (rows G1 to G10 of `doc/design_review.rst`).
 - The constraints' core period variable leaves release 1.0's synthesis and floorplan byte
   for byte as before (runs 18 and 19 rebuilt both beside the grade).
@@ -89,10 +90,6 @@ Open:
   not run since the fixes; run 19 built its database in run 18's folder from the spare
   stage on, and its own `make signoff` verdict failed only on the record rows that it
   lacked then.
-- Release 2.0's idle power: `scripts/idle_power.sh` stopped in its power analysis on run
-  19's database (`Error: idle_power.tcl, 101 stoll`) after both activity dumps were
-  written; on release 1.1's database at the grade's period it passes (5.7%). Cause not found
-  yet; listed in `signoff/pending`.
 - Releases 1.0 and 1.1 through `make signoff-1.1` on a fresh clone with an empty build
   folder, with the constraints' period variable, the ECO's per-clock port margin and
   without release 1.1's two unused routing modes: not run yet.
