@@ -51,8 +51,9 @@ is high.
 Each port budget is taken against the clock's mean arrival at the block's own registers, so
 the SoC must clock its flops on the block's ports that much later than the ``clk_core`` pin.
 That latency belongs to the final run and is given, per clock and corner, on the page "Clock
-latency, skew and idle power", which ``scripts/clock_power_page.py`` writes from the clock
-report.
+latency, skew and idle power" (release 1.1, run 10) and on the page "Release 2.0: clock
+latency, skew and idle power" (run 19), which ``scripts/clock_power_page.py`` writes from the
+clock report. Release 2.0's ``clk_core`` mean is 293.5 ps at SS and 193.0 ps at FF.
 
 Divider alignment
 -----------------
@@ -432,7 +433,8 @@ read.
        same database for the reference latency, and the views' netlist for the ports that
        no path reaches. ``make signoff`` runs it on both views and fails with it
    * - ``scripts/clock_power_page.py --run "run N" --commit HASH``
-     - Writes the page "Clock latency, skew and idle power" from the reports of
+     - Writes the page "Clock latency, skew and idle power" (``--title``, ``--output`` and
+       the report folders for another release's page) from the reports of
        ``scripts/clock_report.sh`` and ``scripts/idle_power.sh``, and fails on a report that
        is missing, unfinished or unreadable
 

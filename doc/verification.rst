@@ -793,7 +793,8 @@ real variables codes such as ``;J,``). The script now removes the real variables
 dumps, then fails on any line after the definitions that is not a time, a scalar or vector
 value or a dump keyword. That check fails on the grade's original load dump (``line 611592:
 r0.9375 }C,``). With it the script passed on run 19's database: 5.8% of full load (1.039 of
-17.922 mW), 234,984 pins annotated in each dump, none missing.
+17.922 mW), 234,984 pins annotated in each dump, none missing. On release 1.1's database of run 15
+the changed script gave the figures of run 15 to the last digit (0.972 of 17.007 mW, 5.7%).
 
 The spare stage fails when
 a tie net has the name of a cell (seen with the naming of run 18), since Yosys, Icarus,

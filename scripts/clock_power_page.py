@@ -257,7 +257,7 @@ def write_page(arguments, clock_reports, power, workload):
     load = power["windows"]["load"]
     idle = power["windows"]["idle"]
 
-    page = heading("Clock latency, skew and idle power", "=")
+    page = heading(arguments.title, "=")
     page += paragraph(
         "This page gives the clock insertion delay and skew of ``lzxd`` and its standard-cell power at",
         f"full load and idle, measured on the final database of flow {arguments.run} (commit",
@@ -382,6 +382,7 @@ def main():
     parser.add_argument("--idle-power", type=Path, default=Path("build/idle_power"),
                         help="output folder of scripts/idle_power.sh")
     parser.add_argument("--output", type=Path, default=Path("doc/clock_power.rst"))
+    parser.add_argument("--title", default="Clock latency, skew and idle power", help="title of the page")
     arguments = parser.parse_args()
 
     if not re.fullmatch(r"[0-9a-f]{7,40}", arguments.commit):
