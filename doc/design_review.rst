@@ -348,9 +348,9 @@ and the review of release 1.1's records gave rows V1 to V3.
      - low
      - Both removed; runs 10 and 13's records keep what they were and why they were
        dropped.
-     - ``make signoff-1.1`` on a fresh clone with an empty build folder, which must give
-       run 14's final database byte for byte; not run yet (a rerun of the ECO stages alone
-       was started on a copy of run 15's build and stopped to free memory for run 18).
+     - Run 20: ``make signoff-1.1`` on a fresh clone of e824932 with an empty build
+       folder gave SIGNOFF PASS for ``lzxd`` and ``lzxd_eco1`` and final databases byte
+       for byte those of runs 9 and 14 (``runs/run20_release.rst``).
    * - V3
      - The README retold the run history in its status and closed list.
      - low

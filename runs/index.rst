@@ -254,8 +254,23 @@ are estimates. The sign-off figures of each recorded run are in ``signoff.csv``.
      - 8,439
      - ``run19_route.rst``
 
+   * - 20
+     - releases 1.0 and 1.1 as in run 15, fresh clone of e824932 (core period variable,
+       shared modes, per-clock port margin, unused routing modes removed) with an empty
+       build folder
+     - both releases in one uninterrupted ``make signoff-1.1``: SIGNOFF PASS for both, every
+       project script passes, databases byte for byte those of runs 9 and 14
+     - +6.1 (1.0), +6.1 (1.1)
+     - 0
+     - +1.5 (1.0), +7.0 (1.1)
+     - 0
+     - 0 router violations, sign-off routing and drc pass
+     - 8,262 (1.0), 8,271 (1.1)
+     - ``run20_release.rst``
+
 Diagnostics that ran no flow stage: ``check_tiles.rst`` (where the router's own check puts
-its markers, measured on run 9's and run 14's databases).
+its markers, measured on run 9's and run 14's databases); ``gds_compare.py`` (GDS
+streams compared record by record without their dates, run 20).
 
 Runs 1 and 2 were made on the working tree while the RTL was being committed, so their exact
 RTL was not recorded. It was close to commit 27da206 and predates the fixes in
@@ -267,4 +282,5 @@ from an empty build folder. Release 1.1, an ECO on run 9's database, took runs 1
 net routed again, superseded), 11 (changed nets against special wires), 13 (the router's
 incremental mode, stopped) and 14 (changed nets against FIXED neighbours, signed off). Run
 15 rebuilt both releases from nothing in one ``make signoff``. Release 2.0, the
-LPDDR5X-8533 grade, starts with run 16's measurement.
+LPDDR5X-8533 grade, starts with run 16's measurement. Run 20 rebuilt releases 1.0 and 1.1 again from nothing, with the
+checkout that release 2.0 changed, byte for byte.

@@ -46,8 +46,8 @@ run with the fixes (see the open items).
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
-| 1.0 | b0a9b8a | RTL frozen at 83a9f55 and the flow of 6850d58; `make views-1.0` | run 9, SIGNOFF PASS; rebuilt byte for byte by runs 12 and 15 |
-| 1.1 | f20e211 | an ECO on release 1.0's database: `IRQ_ENABLE` bit 4 raises `irq` on `STATUS.SYNC_MISMATCH` (interface page, revision 1.1) and 5 ps of hold margin; `make views-1.1` | run 14, SIGNOFF PASS; rebuilt byte for byte by run 15 |
+| 1.0 | b0a9b8a | RTL frozen at 83a9f55 and the flow of 6850d58; `make views-1.0` | run 9, SIGNOFF PASS; rebuilt byte for byte by runs 12, 15 and 20 |
+| 1.1 | f20e211 | an ECO on release 1.0's database: `IRQ_ENABLE` bit 4 raises `irq` on `STATUS.SYNC_MISMATCH` (interface page, revision 1.1) and 5 ps of hold margin; `make views-1.1` | run 14, SIGNOFF PASS; rebuilt byte for byte by runs 15 and 20 |
 | 2.0 | not released | release 1.1's RTL with `clk_core` at 937.5 ps (1066.7 MHz), built from its own synthesis in release 1.0's floorplan and pins, with 45 groups of spare cells (585 cells) and 5 ps of hold margin as a goal; no RTL change; `make views` | run 19's database (flow of 1baebf6): SIGNOFF PASS with `--record`; the uninterrupted build from an empty folder is still to run |
 
 Release 1.0 builds from `rtl/` and the flow stages of `flow/flow.mk`, judged by
@@ -63,14 +63,17 @@ builds and signs off releases 1.0 and 1.1 as before.
 
 ## What is closed and what is open
 
-The figures of releases 1.0 and 1.1 come from runs 9 and 14, repeated byte for byte by run
-15 at commit 61d30f2; release 2.0's come from run 19, the flow of commit 1baebf6. The run
+The figures of releases 1.0 and 1.1 come from runs 9 and 14, repeated byte for byte by runs
+15 (commit 61d30f2) and 20 (commit e824932); release 2.0's come from run 19, the flow of commit 1baebf6. The run
 history is in `runs/index.rst` and its records.
 
 Closed:
 
 - Releases 1.0 and 1.1: SIGNOFF PASS with every goal and every project script, and both
-  rebuilt from an empty build folder in one uninterrupted `make signoff` (run 15).
+  rebuilt from an empty build folder in one uninterrupted run, `make signoff` in run 15 and
+  `make signoff-1.1` in run 20 (fresh clone of e824932, 5 h 23 min at 8 threads), whose
+  final databases are byte for byte those of runs 9 and 14: the core period variable, the
+  shared modes, the per-clock port margin and the removed routing modes change neither.
 - RTL freeze at 83a9f55; releases 1.1 and 2.0 change it only through `eco/`, and release
   2.0 needs no patch of its own.
 - Release 2.0's database: run 19 ends `SIGNOFF PASS lzxd_8533: 29 passed` (with
@@ -90,9 +93,6 @@ Open:
   not run since the fixes; run 19 built its database in run 18's folder from the spare
   stage on, and its own `make signoff` verdict failed only on the record rows that it
   lacked then.
-- Releases 1.0 and 1.1 through `make signoff-1.1` on a fresh clone with an empty build
-  folder, with the constraints' period variable, the ECO's per-clock port margin and
-  without release 1.1's two unused routing modes: not run yet.
 - The router's own check (`drt::check_drc`) puts markers on release 1.0's database that the
   sign-off's routing check does not count; every one measured lies on a boundary of the
   check's tiles (`runs/check_tiles.rst`), but the whole die was not checked in one piece.
