@@ -155,7 +155,8 @@ and the review of release 1.1's records gave rows V1 to V3.
        use sees the reset through a two-flop synchronizer on ``clk_core`` and registers in
        each domain. The minimum reset length covers that delay.
      - ``+test=resets``: each reset at every ``clk_core`` phase of a ``clk_in`` cycle.
-       Structure shown by the sign-off's crossings check (not run yet).
+       Structure shown by the sign-off's crossings check, which passed for releases 1.0
+       and 1.1 in run 20 (5 of 5 items each).
    * - S3
      - A ``div_sync`` in the last reset cycle, or at release, is lost because the aligned
        flag is cleared for as long as the resets are asserted, and the block stays in reset.
