@@ -804,6 +804,12 @@ On run 18's database the SLVT share, clock report, reset check, abstract check, 
 ports at SS and FF and floorplan check passed; the scan shift and idle power netlists did
 not build, for the naming above.
 
+In run 21, ``make signoff`` on a fresh clone of e7ccccf with an empty build folder, the
+sign-off and every one of these scripts passed on release 2.0's database (run 19's, byte for
+byte): scan shift (8 chains, 7,476 flops), SLVT share 10.4%, clock report, idle power 5.8%,
+reset check, abstract check (345 signal pins against release 1.0's floorplan), Liberty ports
+at SS and FF, floorplan check, and the verdict check (``runs/run21_release.rst``).
+
 Sign-off verdicts
 ~~~~~~~~~~~~~~~~~
 

@@ -267,6 +267,17 @@ are estimates. The sign-off figures of each recorded run are in ``signoff.csv``.
      - 0 router violations, sign-off routing and drc pass
      - 8,262 (1.0), 8,271 (1.1)
      - ``run20_release.rst``
+   * - 21
+     - release 2.0 as in run 19, fresh clone of e7ccccf with an empty build folder
+     - release 2.0 in one ``make signoff``: SIGNOFF PASS, every project script passes,
+       database byte for byte run 19's
+     - +6.7
+     - 0
+     - +5.5 (FF, both modes)
+     - 0
+     - 0 router violations, sign-off routing and drc pass
+     - 8,439
+     - ``run21_release.rst``
 
 Diagnostics that ran no flow stage: ``check_tiles.rst`` (where the router's own check puts
 its markers, measured on run 9's and run 14's databases); ``gds_compare.py`` (GDS
@@ -283,4 +294,5 @@ net routed again, superseded), 11 (changed nets against special wires), 13 (the 
 incremental mode, stopped) and 14 (changed nets against FIXED neighbours, signed off). Run
 15 rebuilt both releases from nothing in one ``make signoff``. Release 2.0, the
 LPDDR5X-8533 grade, starts with run 16's measurement. Run 20 rebuilt releases 1.0 and 1.1 again from nothing, with the
-checkout that release 2.0 changed, byte for byte.
+checkout that release 2.0 changed, byte for byte. Run 21 built release 2.0 from nothing in one ``make
+signoff``, byte for byte run 19's database, and signed it off.

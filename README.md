@@ -12,11 +12,10 @@ memory grade (release 2.0), with the same outline and pins.
 
 ## Targets against results
 
-Release 2.0's column is run 19, whose database ends SIGNOFF PASS; release 2.0 is not
-released yet, because the uninterrupted `make signoff` from an empty build folder has not
-run with the fixes (see the open items).
+Release 2.0's column is run 19, whose database run 21 rebuilt byte for byte from an empty
+build folder in one `make signoff` that ended SIGNOFF PASS.
 
-| Target | Specification | Release 1.0 (run 9) | Release 1.1 (run 14) | Release 2.0 (run 19) |
+| Target | Specification | Release 1.0 (run 9) | Release 1.1 (run 14) | Release 2.0 (runs 19 and 21) |
 |---|---|---|---|---|
 | Main clock at SS, setup with 5% OCV | 1.0 GHz (1066.7 MHz for 2.0) | WNS +6.1 ps | WNS +6.1 ps | WNS +6.7 ps |
 | Divided clocks | half and a quarter of the main clock | no setup miss | no setup miss | no setup miss |
@@ -48,7 +47,7 @@ run with the fixes (see the open items).
 |---|---|---|---|
 | 1.0 | b0a9b8a | RTL frozen at 83a9f55 and the flow of 6850d58; `make views-1.0` | run 9, SIGNOFF PASS; rebuilt byte for byte by runs 12, 15 and 20 |
 | 1.1 | f20e211 | an ECO on release 1.0's database: `IRQ_ENABLE` bit 4 raises `irq` on `STATUS.SYNC_MISMATCH` (interface page, revision 1.1) and 5 ps of hold margin; `make views-1.1` | run 14, SIGNOFF PASS; rebuilt byte for byte by runs 15 and 20 |
-| 2.0 | not released | release 1.1's RTL with `clk_core` at 937.5 ps (1066.7 MHz), built from its own synthesis in release 1.0's floorplan and pins, with 45 groups of spare cells (585 cells) and 5 ps of hold margin as a goal; no RTL change; `make views` | run 19's database (flow of 1baebf6): SIGNOFF PASS with `--record`; the uninterrupted build from an empty folder is still to run |
+| 2.0 | e7ccccf | release 1.1's RTL with `clk_core` at 937.5 ps (1066.7 MHz), built from its own synthesis in release 1.0's floorplan and pins, with 45 groups of spare cells (585 cells) and 5 ps of hold margin as a goal; no RTL change; `make views` | run 21, SIGNOFF PASS (30 passed) from an empty build folder, every project script passing; the database is run 19's byte for byte |
 
 Release 1.0 builds from `rtl/` and the flow stages of `flow/flow.mk`, judged by
 `signoff/lzxd.toml`. Release 1.1's RTL and bench changes are patches in `eco/` that make
@@ -64,7 +63,8 @@ builds and signs off releases 1.0 and 1.1 as before.
 ## What is closed and what is open
 
 The figures of releases 1.0 and 1.1 come from runs 9 and 14, repeated byte for byte by runs
-15 (commit 61d30f2) and 20 (commit e824932); release 2.0's come from run 19, the flow of commit 1baebf6. The run
+15 (commit 61d30f2) and 20 (commit e824932); release 2.0's come from run 19 (flow of commit
+1baebf6), repeated byte for byte by run 21 (commit e7ccccf). The run
 history is in `runs/index.rst` and its records.
 
 Closed:
@@ -76,23 +76,21 @@ Closed:
   shared modes, the per-clock port margin and the removed routing modes change neither.
 - RTL freeze at 83a9f55; releases 1.1 and 2.0 change it only through `eco/`, and release
   2.0 needs no patch of its own.
-- Release 2.0's database: run 19 ends `SIGNOFF PASS lzxd_8533: 29 passed` (with
-  `--record`, whose rows are in `runs/signoff.csv`), with setup +6.7 ps at SS, hold of
+- Release 2.0 (commit e7ccccf): one `make signoff` on a fresh clone with an empty build
+  folder (run 21, 4 h 23 min at 8 threads, of which 66 min held stopped while another
+  run routed) ends `SIGNOFF PASS lzxd_8533: 30 passed`, with setup +6.7 ps at SS, hold of
   5 ps or more at SS, TT and FF in both modes, frozen outline, pins and pin order, and
   every project script passing (scan shift, SLVT share, clock report, idle power 5.8%,
-  reset check, LEF check, Liberty ports at SS and FF, floorplan check; the idle power
-  script needed a fix for OpenSTA's VCD reader, see `doc/verification.rst`). Run 16's measurement showed the misses and that cell choice closes them; the
-  plan was reviewed (rows G1 to G10 of `doc/design_review.rst`).
+  reset check, LEF check, Liberty ports at SS and FF, floorplan check); its database is
+  run 19's byte for byte, and its abstract's size and pins are release 1.1's. The idle
+  power script needed a fix for OpenSTA's VCD reader (`doc/verification.rst`). Run 16's
+  measurement showed the misses and that cell choice closes them; the plan was reviewed
+  (rows G1 to G10 of `doc/design_review.rst`).
 - The constraints' core period variable leaves release 1.0's synthesis and floorplan byte
   for byte as before (runs 18 and 19 rebuilt both beside the grade).
 
 Open:
 
-- Release 2.0 is not released: one uninterrupted `make signoff` on a fresh clone of the
-  release commit with an empty build folder (about 3 hours at 8 threads, run 18's time) has
-  not run since the fixes; run 19 built its database in run 18's folder from the spare
-  stage on, and its own `make signoff` verdict failed only on the record rows that it
-  lacked then.
 - The router's own check (`drt::check_drc`) puts markers on release 1.0's database that the
   sign-off's routing check does not count; every one measured lies on a boundary of the
   check's tiles (`runs/check_tiles.rst`), but the whole die was not checked in one piece.
@@ -143,8 +141,8 @@ pytest. Only a SIGNOFF PASS from `signoff` counts as signed off. `scripts/setup.
 CI runs the model tests, the benches of all three releases (release 1.0's with coverage and
 mutants), the reset check and release 2.0's flow through placement with its checks and the
 early sign-off. It no longer runs release 1.0's flow through placement, which `make
-signoff-1.1` covers. A fresh clone of commit f922e15 with an empty build folder and an
-empty HOME passed it: 8 of 8 steps in 1,173 s on 7 cores, beside a flow run.
+signoff-1.1` covers. A fresh clone of commit 71c31b9 with an empty build folder and an
+empty HOME passed it: 8 of 8 steps in 1,086 s on 7 cores, beside a flow run.
 
 The build folder `build/` may be a link to a cache folder. Every result is rebuilt from
 committed files.
