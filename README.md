@@ -141,8 +141,8 @@ pytest. Only a SIGNOFF PASS from `signoff` counts as signed off. `scripts/setup.
 CI runs the model tests, the benches of all three releases (release 1.0's with coverage and
 mutants), the reset check and release 2.0's flow through placement with its checks and the
 early sign-off. It no longer runs release 1.0's flow through placement, which `make
-signoff-1.1` covers. A fresh clone of commit 71c31b9 with an empty build folder and an
-empty HOME passed it: 8 of 8 steps in 1,086 s on 7 cores, beside a flow run.
+signoff-1.1` covers. A fresh clone of commit 1227f79 with an empty build folder and an
+empty HOME passed it: 8 of 8 steps in 1,116 s on 15 cores.
 
 The build folder `build/` may be a link to a cache folder. Every result is rebuilt from
 committed files.
