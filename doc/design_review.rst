@@ -12,7 +12,10 @@ had no part in it and got only the requirements, the specification and the floor
 the supply mesh on M8 and M9 (rows M1 to M6) and the clock structure of run 7 (rows C1
 and on). The LPDDR5X-8533 grade's plan (the floorplan page's grade section) went to a
 reviewer who got only the requirements, the grade's limits and the plan (rows G1 to G10),
-and the review of release 1.1's records gave rows V1 to V3.
+and the review of release 1.1's records gave rows V1 to V3. Release 2.1's metal-only plan
+(the floorplan page's "Release 2.1", with the spare plan and the interface page's registers)
+went to a reviewer who got only the requirements, the grade's limits and that plan (rows E1
+to E7).
 
 .. list-table::
    :header-rows: 1
@@ -359,3 +362,56 @@ and the review of release 1.1's records gave rows V1 to V3.
        release, then the releases, then closed and open items; the history is in the runs
        page.
      - README.
+   * - E1
+     - The stage's gate-family check passes a netlist in which bit 3's read AO221 forces
+       the bit low for ``IRQ_ENABLE`` through its C input instead of its B term; the read
+       sum then leaves ``s_axil_rdata[3]`` at 0 with the enable set.
+     - medium
+     - The plan says that the check is a guard and that equivalence with the resynthesised
+       RTL is the proof; the bench also runs on the ECO's netlist.
+     - Sign-off of release 2.1 (equiv and gatesim), run 22.
+   * - E2
+     - The crossing budget into ``irq`` was given as about 830 ps, leaving out the clock to
+       output and setup that its own derivation names (747.5 ps, about 710 ps after the
+       derate).
+     - medium
+     - Budget restated as about 710 ps; the stage reports setup at ``irq``, whose paths from
+       ``DONE`` and ``SYNC_MISMATCH`` now pass the new OR3 too.
+     - ``spare_timing.txt`` of run 22 (endpoints of the change at SS, TT and FF).
+   * - E3
+     - Hold on the new flop to ``irq`` path was argued as on one leaf, but it crosses from
+       ``clk_dec`` to ``clk_core``, whose trees may differ by up to 80 ps at the ``irq`` flop,
+       and the stage's check read only the leaf's 23 registers.
+     - medium
+     - The stage reads setup and hold at ``irq``, ``s_axil_rdata[3]`` and the new flop at SS,
+       TT and FF and fails under 5 ps of hold.
+     - ``spare_timing.txt`` of run 22; the sign-off's hold goals in both modes.
+   * - E4
+     - The new flop becomes a crossing flop, and no check of the plan measured its skew to
+       the ``irq`` flop against the 80 ps limit.
+     - low
+     - The new flop shares its leaf with the two enables that already cross into ``irq``,
+       so its crossing skew is theirs to within its branch; the clock report measures the
+       crossings on release 2.1's database.
+     - Clock report of ``make signoff`` on release 2.1 (run 22).
+   * - E5
+     - Counts in the text: the mapping has seven gates and one flop, not eight and one, and
+       the spare plan's register bit is five gates, not six.
+     - low
+     - Both corrected.
+     - Floorplan page.
+   * - E6
+     - The spare-choice text said that group 3 had already given away its AND3 when the
+       read sum was chosen, while the stated rule chose gates served only by gates last.
+     - low
+     - The plan states the script's order (the table's) and explains each choice of
+       group 9 by it.
+     - ``8_4_spare_eco.txt`` of run 22, which lists the choices.
+   * - E7
+     - Release 1.1's interrupt fix, the spare plan's example, needs five AND3 and AND4
+       gates, and with one AND3 a group it cannot fit in three groups.
+     - low
+     - The spare plan names AND3 and OR3 as the scarce masters and counts seven groups for
+       that fix, or NAND2 and NOR2 pairs; release 2.1 needed a second group for the same
+       reason.
+     - Floorplan page; release 2.1's spare page (what is left).

@@ -404,7 +404,7 @@ base carries a set for metal-only ECOs. A group is sized for one of the usual fi
      - Cells it needs
    * - Register block: a new control bit, or a bit's reset value or decode
      - a flop, a write decode (AND3), an enable mux (AOI22 and an inverter), the synchronous
-       reset (NOR2) and a read term (OAI22): six gates
+       reset (NOR2) and a read term (OAI22): five gates
    * - Control state machine: a new arc or a changed condition
      - NAND2, NOR2 and AOI22 or OAI22 terms and an inverter, sometimes a state flop
    * - Datapath: an inverted or compared bit, a steered bit, a heavier load
@@ -416,9 +416,10 @@ NAND2x1 and NOR2x1, one each of AOI22x1, OAI22x1, AND3x1, OR3x1 and XOR2x1, and 
 BUFx4f, all LVT: 13 cells, enough for a register bit with gates to spare, and two tie
 cells. 45 groups are 585 spare cells and 90 tie cells, 675 in all, 1.1% of the 59,500
 placed cells. Release 1.1's interrupt ECO, as an example, needed one flop and 22 gates (9
-inverters, 5 AND3 and AND4, 3 buffers, two OR2, one NAND2, OR3 and OA211). Built from
-spares, with an AND4 from two AND3 and the missing inverters from NAND2 and NOR2, it takes
-three neighbouring groups.
+inverters, 5 AND3 and AND4, 3 buffers, two OR2, one NAND2, OR3 and OA211). Each group has
+one AND3 and one OR3, so those are the scarce masters: with an AND4 from two AND3, that fix
+takes seven AND3 and so seven groups, unless the ANDs are built from NAND2 and NOR2 pairs,
+and release 2.1 needed a second group for one AND3 and one OR3 (below).
 
 A spare flop's clock pin is tied, so a metal-only fix that uses it connects the pin to the
 nearest leaf of the right tree. A leaf drives up to 24 registers, and one more load moves
@@ -434,3 +435,233 @@ outputs are open. The combinational spares and the tie nets are dont-touch, so r
 leaves them. The flops are not, because the clock tree builder stops on a dont-touch flop
 (ODB-0370); their clock pins are tied, so the tree never sees them. The spares are added
 after the scan chains are stitched and stay out of them. The integration notes list them.
+
+Release 2.1
+-----------
+
+Release 2.1 adds ``IRQ_ENABLE.ABORT`` (interface page, revision 2.1) to release 2.0 as a
+metal-only change. Release 2.0's final database is the start, and the change may use only
+the spare and tie cells that it already holds, with wires and vias. No cell is added,
+removed, moved or swapped for another master or flavour, and the fill stays. The ECO is one
+stage, ``flow/scripts/spare_eco.tcl`` (``flow/grade_8533_eco1.mk``, settings in
+``flow/grade_8533_eco1_settings.mk``), followed by release 2.0's final stage and views in
+the variant ``g8533_eco1``.
+
+The cone
+~~~~~~~~
+
+Release 2.1's RTL synthesised at 937.5 ps (``files.synth`` of the sign-off) builds the new
+bit as every other ``IRQ_ENABLE`` bit: an OA211 of the data bit, the shared write enable, a
+NAND2 hold term and the block reset, then a buffer, in front of a DFFHQNx1. ``irq`` becomes
+an OA222 of the three enabled terms with a NOR2 for the reset, and the read term joins bit
+3's read mux through an OAI22. Neither OA211 nor OA222 is among the spares, so the change is
+mapped by hand onto the spare masters, on the nets of release 2.0's netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare gate
+     - Inputs
+   * - Write enable, active high
+     - INVx1
+     - the shared write enable of ``IRQ_ENABLE`` (active low, from the OA211s of bits 0
+       and 4)
+   * - Hold mux
+     - AOI22x1
+     - write enable low with the flop's QN, write enable high with ``w_data[3]``'s QN, so
+       its output is the next value
+   * - Synchronous reset
+     - AND3x1
+     - the hold mux, the block reset of ``clk_dec`` (active low, the OA211s' C input) and
+       the group's TIEHI
+   * - ``IRQ_ENABLE.ABORT``
+     - DFFHQNx1
+     - D from the AND3, clock from a leaf of the ``clk_dec`` free tree; it holds the
+       enable, and QN gives it inverted
+   * - ``irq`` term
+     - NOR2x1
+     - the flop's QN and ``STATUS.ABORT``'s QN, so high for ABORT and its enable
+   * - ``irq`` sum
+     - OR3x1
+     - release 2.0's OAI22 sum of the DONE and SYNC_MISMATCH terms, the new term and the
+       group's TIELO; its output takes over pin B of the AND2 in front of ``irq``
+   * - Read term
+     - OR3x1
+     - the flop's QN and the two address terms of bit 0's read term, so low when
+       ``IRQ_ENABLE`` is read with the enable set
+   * - Read sum
+     - AND3x1
+     - release 2.0's product term at pin B2 of bit 3's read AO221, the read term and the
+       group's TIEHI; its output takes over that pin
+
+The flop has no reset and an inverted output, as the floorplan's spare plan expected, and
+the reset is the AND3 in front of D, since only the active-low reset net exists in the
+register block (the plan had a NOR2 on an active-high reset). Seven gates and one flop,
+against five and one in the plan's register-bit estimate, because the interrupt and read
+sums need two gates each where the resynthesised netlist has complex gates. The script
+finds each tap from the registers' pins and checks the gate family on the way (OA211 in
+front of both enables, AND2 with an OAI22 in front of ``irq``, INV and AO221 in front of
+``s_axil_rdata[3]``), so a different netlist stops it. That check is a guard, not a proof:
+the mapping is correct only because release 2.0's AO221 gives the inverse of the read value
+through its B term and the two address terms decode exactly ``IRQ_ENABLE``. The proof is
+the sign-off's equivalence check of the ECO's netlist against the resynthesised RTL, and
+the release 2.1 bench also runs on that netlist (gate-level simulation).
+
+Spares
+~~~~~~
+
+Each gate takes the free spare of its master nearest the centre of the cells that it
+serves: the cells on its tap nets (nets of up to 8 pins, since the 33 pins of the reset net
+have no useful centre) and the cell whose pin its output takes over. The gates are taken in
+the order of the table above, and a gate served only by other gates (the reset AND3 and the
+flop) stands at the centre of the gates already chosen.
+The script lists the choice in ``8_4_spare_eco.txt`` in the reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Spare
+     - Lower left corner (um)
+   * - Write enable INV
+     - ``spare_3_2``
+     - 25.110, 79.920
+   * - Hold mux AOI22
+     - ``spare_3_7``
+     - 26.568, 79.920
+   * - Reset AND3
+     - ``spare_3_9``
+     - 27.756, 79.380
+   * - Flop
+     - ``spare_3_0``
+     - 23.976, 79.920
+   * - ``irq`` term NOR2
+     - ``spare_3_6``
+     - 26.298, 79.650
+   * - ``irq`` sum OR3
+     - ``spare_9_10``
+     - 42.174, 80.460
+   * - Read term OR3
+     - ``spare_3_10``
+     - 27.972, 80.190
+   * - Read sum AND3
+     - ``spare_9_9``
+     - 41.850, 80.730
+
+Group 3 stands 3 to 8 um north of the ``IRQ_ENABLE`` registers (24.9 to 32.6 um east, 74.8
+to 76.7 um north) and holds the bit, the ``irq`` term and the read term. Group 9, 14 um
+further east, gives the read sum's AND3 and the ``irq`` sum's OR3. The read sum comes last in
+the order and group 3's AND3 had gone to the reset, and the ``irq`` sum's cells (the OAI22
+at 30.2 um and the AND2 at 45.7 um) lie nearer group 9's OR3 than group 3's.
+The ``irq`` flop of release 2.0 stands at (52.7, 84.8), 20 um east of the register block
+and not near the east pins, and its AND2 at (45.7, 75.9), so no new net is longer than
+about 25 um and no spare buffer repeats one. The long wire from ``irq`` to its pin on the
+east edge is release 2.0's and stays as it is.
+
+Clock leaf
+~~~~~~~~~~
+
+The flop's clock pin leaves its tie for a leaf of the ``clk_dec`` free tree. One more load
+on a leaf delays every register that the leaf clocks, which takes hold from every path that
+those registers capture, so the script reads hold at FF on release 2.0's database for each
+leaf of that tree whose buffer lies within 30 um of the flop. It takes the nearest leaf whose
+registers keep 10 ps (the 5 ps goal, and as much again for the load and the reroute), since
+a longer branch loads a leaf more. Twelve leaves lie within 30 um, with 8.8 to 13.3 ps of
+hold at their worst register. The nearest, ``clkdelay_49_net`` at 6.3 um with 11.0 ps, is
+the leaf of the other ``IRQ_ENABLE`` bits and of ``w_data[3]``, so the data path into the
+new flop starts and ends on one leaf. Its 23 registers' worst hold before and after the
+change is in the run record and in the stage's timing check (``spare_timing.txt``).
+
+Hold before the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+This release cannot resize, so its timing view must read what the sign-off reads before any
+change is made. Release 2.0's ECO stage repaired hold at FF to +9.0 ps (worst endpoint the
+history bank 0 data pin ``wd_in[114]``) on the parasitics of the route before the repair,
+with the repaired nets estimated. It then took the wires off all 63,792 nets and routed the
+block again, and on the new extraction hold at FF read +5.5 ps, at
+``u_decode_front.u_table_rebuild.main_offset[75]`` (a scan input path from ``main_offset[1]``).
+The setup swaps after it (6 cells at SS) changed nothing at FF (+5.5 ps before and after
+their check), and the sign-off read +5.546 ps. So the 3.5 ps went in the reroute, not in the
+swaps or in a difference of timing views.
+
+The ECO's timing view (``flow/scripts/spare_timing.tcl``, one session a corner, with the
+flow's own extraction) was then run on release 2.0's final database and compared with the
+sign-off of run 21:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (func)
+     - Sign-off setup / hold (ps)
+     - View setup / hold (ps)
+   * - SS
+     - 6.699 / 18.874
+     - 6.699 / 18.874
+   * - TT
+     - 156.799 / 15.630
+     - 156.799 / 15.630
+   * - FF
+     - 216.491 / 5.546
+     - 216.491 / 5.546
+
+The first session read hold at SS as 28.557 ps. Its worst sign-off path starts at the port
+``scan_in[7]``, whose budget counts from a reference register that the constraints pick by
+clock arrival when they are read. With the constraints read before the SPEF, the view took
+a register 13 ps later than the sign-off did. The view now reads the SPEF first, as the
+sign-off does, and the stage checks every figure above to 0.05 ps before it accepts the
+change. The view does not judge mode ``shift``: OpenSTA passes no clock edge through an
+ICG whose test enable is held at 1, so in a session of our own the divided and gated
+registers are untimed in shift. The sign-off times them. Its shift hold equals its func
+hold at TT and FF (the same scan input paths below the clock mux), and at SS its worst
+shift path is again the ``scan_in[7]`` port path (9.5 ps), which the change does not touch.
+
+Routes and layers
+~~~~~~~~~~~~~~~~~
+
+Every net whose pins change is routed again, whole, with every other net held
+(``flow/scripts/eco_route_changed.tcl``, release 1.1's scratch session). They are the 8
+outputs of the used spares, the 6 tap nets that gain a load (the write enable, the reset,
+``w_data[3]``'s and ``STATUS.ABORT``'s QN and the two address terms), the 2 nets whose pin
+the new sums take over, the clock leaf, and the TIELO and TIEHI nets of groups 3 and 9,
+whose spares leave them: 21 nets, the figure of the sign-off's ``nets_rerouted`` goal.
+
+The tap nets run on M2 to M4 in release 2.0, and every new connection is under about 25 um
+(the longest, the new ``irq`` term from group 3 to group 9, about 17 um), so the global route
+gives the changed nets guides on M2 to M4. The detailed router still took the ``irq`` term
+onto M5 for part of its run across the register block, so the change needs M1 to M5. M6 to
+M9 and the vias V5 to V8 keep release 2.0's shapes, and the sign-off's frozen check holds
+them (``layers``). The stage stops if a changed net has a wire above M5.
+
+Budgets at 937.5 ps
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Derivation
+   * - AXI4-Lite write data (``w_data[3]``) to the enable flop
+     - about 1.7 ns
+     - a ``clk_dec`` register path: 1875 less 60 uncertainty, about 50 clock to output and
+       30 setup, 5% derate. The port budget of 815 ps ends at ``w_data``, which is
+       unchanged
+   * - Enable and ``STATUS.ABORT`` to ``irq``
+     - about 710 ps
+     - ``clk_dec`` to ``clk_core``: one core period, since both dividers launch on a core
+       edge, less 30 uncertainty, up to 80 ps of skew between the trees, about 50 clock to
+       output and 30 setup (747.5 ps), 5% derate. The new OR3 and its wire also lie on the
+       ``DONE`` and ``SYNC_MISMATCH`` paths, so the stage reports setup at ``irq``
+   * - Enable to ``s_axil_rdata[3]``
+     - about 1.7 ns
+     - a ``clk_dec`` register path, as the first row
+   * - Hold on every new path
+     - 5 ps at every corner
+     - the goal of the grade. The paths into the new flop start and end on one leaf. The
+       paths into ``irq`` cross from ``clk_dec`` to ``clk_core``, where the trees may differ by
+       up to 80 ps, so the stage reads hold at ``irq`` and ``s_axil_rdata[3]`` as well as at
+       the new flop, at SS, TT and FF. The new flop shares its leaf with the two enables
+       that already cross into ``irq``, so its crossing skew is theirs to within its own
+       branch of the leaf

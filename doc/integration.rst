@@ -264,6 +264,9 @@ reach them only functionally, by writing and reading ``IRQ_ENABLE``.
    * - ``u_regs.irq_enable_mismatch`` (release 1.1)
      - ``clk_dec_free``
      - added by the release 1.1 ECO; the chains stay as in release 1.0
+   * - ``spare_3_0``, ``IRQ_ENABLE.ABORT`` (release 2.1)
+     - ``clk_dec_free``
+     - a spare flop of release 2.0, which no chain holds; release 2.0's chains stay
 
 Release 1.1
 -----------
@@ -294,7 +297,7 @@ with ``clk_core`` at 937.5 ps (1066.7 MHz), ``clk_dec`` at 1.875 ns and ``clk_in
 frozen check against release 1.0's floorplan and by the abstract check against its pins,
 so the SoC's floorplan takes either grade. Everything inside is built anew from the grade's
 own synthesis: placement, clock tree, routing and timing differ from release 1.1, so its
-views (``make views``, ``build/views``) must be used for it. The port delays outside the
+views (``make views-2.0``, ``build/views_2_0``) must be used for it. The port delays outside the
 block and the uncertainties are the same in ps as at 1.0 GHz.
 
 The scan chains are rebuilt by the same stage and are listed by ``scripts/scan_shift.sh`` on
@@ -303,10 +306,33 @@ the grade's database; a test program for release 1.x does not apply unchanged.
 Release 2.0 carries 45 groups of spare cells for metal-only ECOs, placed by logic density
 and kept out of the scan chains (the floorplan page gives the mix and its reasons). Their
 names are ``spare_G_I`` (group G, cell I), their tie cells ``tie_spare_G_lo`` and
-``tie_spare_G_hi``, and the tie nets ``tie_spare_G_lo_net`` and ``tie_spare_G_hi_net``. A fix that uses a spare flop connects its clock pin to the nearest leaf
-of the right tree and times the added load. The page "Spare cells of release 2.0"
-(``doc/spare_cells.rst``, written by ``make g8533-spare-page`` from the final DEF) lists
+``tie_spare_G_hi``, and the tie nets ``tie_spare_G_lo_net`` and ``tie_spare_G_hi_net``. A fix that uses a spare flop connects its clock pin to a nearby leaf
+of the right tree whose registers have hold to spare, and times the added load. The page "Spare cells"
+(``doc/spare_cells.rst``, written from release 2.1's final DEF, see below) lists
 every group's place.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with one change at the ports: ``IRQ_ENABLE`` bit 3 lets
+``STATUS.ABORT`` raise ``irq`` (revision 2.1 of the interface page). It is a metal-only
+change on release 2.0's final database: seven spare gates and one spare flop of groups 3 and
+9 are connected, and 21 signal nets are routed again on M1 to M5. Every cell, fill included,
+stands where release 2.0 placed it, and M6 to M9 are release 2.0's, so the change can be
+made in the metal masks of M1 to M5 and the vias up to V4 alone. The outline, the pins and
+their order are release 2.0's.
+
+The new enable is the spare flop ``spare_3_0``, which keeps its spare name in the netlist,
+the DEF and the GDS; the resynthesised RTL calls it ``u_regs.irq_enable_abort``. It stands
+outside the scan chains, like every spare, so release 2.0's chains and test program apply
+unchanged; its two stuck-at faults are reached only functionally, by writing and reading
+``IRQ_ENABLE``. Its clock pin is on ``clkdelay_49_net``, the leaf of the ``clk_dec`` free tree
+that clocks the other ``IRQ_ENABLE`` bits.
+
+The spare page (``doc/spare_cells.rst``, written by ``make g8533-eco1-spare-page`` from release
+2.1's final DEF) lists the spares that release 2.1 uses, the nets that they drive and what is
+left of each master. Timing, power and the Liberty views of release 2.1 come from its own
+views (``make views``); release 2.0's stay in ``build/views_2_0`` (``make views-2.0``).
 
 Supply
 ------
@@ -381,9 +407,10 @@ the LEF itself.
 Views
 -----
 
-``make views`` runs the flow to GDS and the two Liberty views, and copies the hand-off
-views into ``build/views``. Like every flow target it builds the variant chosen with
-``FLOW_VARIANT``.
+``make views`` runs the flow to GDS and the two Liberty views of release 2.1, and copies the
+hand-off views into ``build/views``. ``make views-2.0``, ``make views-1.1`` and ``make
+views-1.0`` copy those of the older releases into ``build/views_2_0``, ``build/views_1_1``
+and ``build/views_1_0``.
 
 .. list-table::
    :header-rows: 1

@@ -4,8 +4,8 @@ Interface
 This page gives what an integrator or a testbench sees of ``lzxd``: its ports, clocks,
 resets, registers and the rules of a job. Wherever two requests can meet on one
 address or resource, the outcome is stated, or the order is stated to be free.
-It describes revision 1.1, which differs from revision 1.0 only in the interrupt
-(see Interrupt under Registers).
+It describes revision 2.1 (releases 2.1 and later). Revisions 1.0, 1.1 and 2.1 differ
+only in the interrupt (see Interrupt under Registers), and release 2.0 is revision 1.1.
 
 Ports
 -----
@@ -263,7 +263,7 @@ register uses (reads then return 0 and writes change nothing).
    * - 0x0C
      - IRQ_ENABLE
      - RW
-     - [0] DONE, [4] SYNC_MISMATCH (both written under byte lane 0)
+     - [0] DONE, [3] ABORT, [4] SYNC_MISMATCH (all written under byte lane 0)
    * - 0x10
      - IN_WORDS
      - R
@@ -321,8 +321,8 @@ ERROR codes:
 Interrupt
    ``irq`` is a flop on ``clk_core``. At every ``clk_core`` edge it takes the value of
 
-   (``STATUS.DONE`` and ``IRQ_ENABLE.DONE``) or (``STATUS.SYNC_MISMATCH`` and
-   ``IRQ_ENABLE.SYNC_MISMATCH``)
+   (``STATUS.DONE`` and ``IRQ_ENABLE.DONE``) or (``STATUS.ABORT`` and
+   ``IRQ_ENABLE.ABORT``) or (``STATUS.SYNC_MISMATCH`` and ``IRQ_ENABLE.SYNC_MISMATCH``)
 
    as it stood just before that edge. It therefore follows a change of a status bit or of an
    enable one ``clk_core`` edge after the edge of the change. For example, a W1C of
@@ -330,15 +330,24 @@ Interrupt
    ``DONE`` and its enable keep it high. The block reset is the only reset of ``irq``, so it
    goes on following the registers through a reset of one domain alone.
 
-   In revision 1.0, bit 4 of ``IRQ_ENABLE`` reads 0 and ignores writes, and ``irq`` follows
-   ``DONE`` alone, with the same timing.
+   ``ABORT`` lets a driver see a reset of one domain at once. ``DONE`` of an aborted job
+   waits for the closing beat on ``m_axis``, which the NoC can hold off for a long time.
+   ``STATUS.ABORT`` is set at every ``clk_dec`` edge at which the job is open and a reset of
+   one domain is seen inside the block. It is therefore set again at each edge while that
+   reset lasts with the job open, and a W1C in that time leaves it set.
+
+   In revision 1.1, bit 3 of ``IRQ_ENABLE`` reads 0 and ignores writes, and ``irq`` takes
+   only the ``DONE`` and ``SYNC_MISMATCH`` terms. In revision 1.0, bits 3 and 4 read 0 and
+   ignore writes, and ``irq`` follows ``DONE`` alone. The timing is the same in every
+   revision.
 
 Meeting requests
    A write and a read of the same register that complete at the same ``clk_dec`` edge: the
    read returns the value from before the write. The write and read channels are otherwise
    independent, and their order is free. A write of ``START`` while ``BUSY`` or ``DRAINING``
    is ignored and sets ``START_IGNORED``. A W1C write of ``DONE`` or ``SYNC_MISMATCH`` that
-   takes effect at the edge at which the hardware sets the bit again leaves it set. A write
+   takes effect at the edge at which the hardware sets the bit again leaves it set, and so
+does a W1C of ``ABORT``. A write
    of ``IRQ_ENABLE`` at the edge at which a status bit changes is followed by ``irq`` one
    edge later, as for any other change. CTRL.FORMAT and OUT_SIZE are sampled at ``START``
    and may be rewritten while a job runs without effect on it.

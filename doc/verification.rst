@@ -359,6 +359,114 @@ release 1.1's: 3,818 cycles for the workload, 578 for a rebuild and a peak of 16
 core cycle. The bench waits half a period at its 1 ps resolution, so a period of 937.5 ps
 runs as 938 ps in simulation. The cycle counts do not depend on it.
 
+Release 2.1 bench
+-----------------
+
+Release 2.1 adds ``IRQ_ENABLE.ABORT`` (bit 3, written under byte lane 0), so that
+``STATUS.ABORT`` raises ``irq`` with the same timing as ``DONE`` and ``SYNC_MISMATCH``. The
+driver then learns of an abort at once, even while ``DONE`` waits for a closing beat that the
+NoC holds off. The bench is release 1.1's with ``eco/release_2_1_bench.patch`` applied after
+release 1.1's patch, and it runs on the patched RTL in the copy under ``build/g8533_eco1/``
+(``make g8533-eco1-bench``, configuration ``signoff/lzxd_8533_eco1.toml``).
+
+The interrupt model takes the third term. The interface page places the hardware set of
+``ABORT`` at the first ``clk_dec`` edge at which the block sees the reset, which lies behind
+the reset's synchronizers and no port edge fixes, so the model leaves the term out from the
+assertion of a domain reset in mid-job until ``STATUS`` has been read after it, as it does
+for ``DONE`` during a job. The
+release 1.0 check that ``irq`` does not rise before the closing beat lets an aborted job raise
+it in the new task. In ``+test=regs`` a write of all ones to ``IRQ_ENABLE`` now reads back
+0x19.
+
+The new task ``test_irqabort`` runs in the same simulation as ``test_regs`` and
+``test_irqsync`` (``+test=regs,irqsync,irqabort +seed=10``), since the sign-off allows 12
+runs. Its jobs decode ``long_matches`` with ``m_axis_tready`` held low, so the job stays open
+and its closing beat cannot be taken. It covers:
+
+- the reset value, and bit 3 set and cleared under each of the 16 strobe values, which must
+  change it only when lane 0 is on;
+- each domain reset alone in mid-job, with the enable set (0x08 for ``rst_core_n``, 0x09 for
+  the others) and clear (0x10, 0x11). ``STATUS`` is polled every two ``clk_dec`` cycles
+  through ``rst_core_n`` and ``rst_in_n``. ``irq`` must be low at the edge after a read that
+  saw ``ABORT`` clear and high at the edge after a read that saw it set. During ``rst_dec_n``
+  the port is down, so ``irq`` must only rise within the reset. With the enable clear ``irq``
+  stays low while ``DONE`` waits. After the reset the enable is written and ``ABORT`` cleared
+  with ``ABORT`` set, each followed by ``irq`` one edge later, and then the closing beat sets
+  ``DONE``;
+- a W1C of ``ABORT`` presented from 0 up to 11 ``clk_core`` cycles after ``rst_core_n`` is
+  asserted in mid-job, with ``ABORT`` and its enable set before. ``irq`` stays high
+  throughout only where the W1C takes effect at the edge of the hardware set, and at least one
+  attempt must end that way. Each of the two passes stops at the first W1C that leaves
+  ``ABORT`` clear;
+- ``IRQ_ENABLE`` written at and around the edge at which ``SYNC_MISMATCH`` is set, with
+  ``ABORT`` set (24 attempts), then a W1C of ``ABORT`` at that edge with the enables 0x18 and
+  0x08;
+- ``ABORT`` and an enable of 0x19 through each domain reset alone, with ``irq`` high
+  throughout, and the block reset at the end, which clears the enable and ``irq``.
+
+``signoff run signoff/lzxd_8533_eco1.toml -j 4 --only lock,design,bench --out
+build/signoff/g8533_eco1_bench`` passed lock, design and bench (16 of 16 bench items, 29 s,
+verdict ``SIGNOFF PARTIAL`` since the other groups were left out), with
+every one of the twelve runs ending in ``BENCH PASS`` and the figures of release 2.0
+(3,818 cycles for the workload, 578 for a rebuild, 16 bytes per cycle). The combined run took
+0.14 s in Verilator and 36 s in Icarus Verilog on the design as the reset check elaborates
+it. In that run the W1C met the hardware set of ``ABORT`` in 4 of 6 attempts, an enable
+write met the ``SYNC_MISMATCH`` set in 6 of 24, and the model checked ``irq`` at 6,908
+``clk_core`` edges of the new task. The new task alone also passed on seeds 1 to 24, on
+seeds 1 to 3 at a 1.0 ns period, and the combined run on seeds 1 to 5 from a random start
+state (``+verilator+rand+reset+2``).
+
+The line that tracks ``ABORT`` through ``rst_core_n`` read::
+
+   rst_core_n mid-job with IRQ_ENABLE 08: ABORT clear at edge 24348 and set at 24352, irq first high at 24350 (reset at 24343)
+
+Wrong versions of ``lzxd_regs.sv``, each made in a scratch copy outside the repository, were
+run with the combined line. Every one stopped it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Wrong version
+     - First check that failed
+   * - No ``ABORT`` term in ``irq``
+     - ``rst_core_n`` mid-job with 0x08: no ``irq`` by the end of the reset
+   * - ``ABORT`` gated by the ``DONE`` enable
+     - The same check
+   * - Enable not read back
+     - ``IRQ_ENABLE`` after a write of all ones in ``test_regs`` (0x11, expected 0x19). The
+       new task alone stops at the strobe sweep
+   * - Enable written under byte lane 1 (data bit 11)
+     - Strobe sweep, since a write of 0x19 on every lane leaves the bit clear
+   * - Term one flop late
+     - The interrupt model, at the write of 0x00 with ``ABORT`` set after the first
+       ``rst_core_n`` abort
+   * - Enable cleared by ``rst_dec_n`` alone
+     - ``rst_dec_n`` mid-job with 0x09: no ``irq`` by the end of the reset
+   * - W1C of ``ABORT`` wins over the hardware set
+     - No W1C of ``ABORT`` met the hardware set at one edge
+   * - Enable reset to 1
+     - Reset values after power-up (0x08, expected 0)
+   * - Release 1.1's ``lzxd_regs.sv``
+     - ``IRQ_ENABLE`` after a write of all ones (0x11, expected 0x19)
+
+``signoff run signoff/lzxd_8533_eco1.toml -j 4 --only lock,design,bench,coverage,mutants
+--out build/signoff/g8533_eco1_mutants`` passed all five groups. Coverage reached 96.1% of
+lines (1,687 of 1,755) and 95.6% of branches (808 of 845), with no line or branch of
+``lzxd_regs.sv`` left out. Mutants gave 26 of 30 in the main draw (2 more proved to change
+no output) and 20 of 20 in the control draw. The four survivors are the ones listed under
+Mutants above, for the reasons given there: the copy engine's ``busy`` term, the idle hold
+counter, the first flop of the ``s_axis`` port mask and ``test_mode`` at the scan output gate
+of chain 1. The draw put four mutants in ``lzxd_regs.sv``, all caught, and none in the new
+logic, which the wrong versions above stand in for.
+
+The interface page says that ``ABORT`` is set again at each edge while the reset lasts with
+the job open, but no test makes a W1C of ``ABORT`` later in a long ``rst_in_n`` or
+``rst_dec_n`` reset, so that rule is not tested. The rise of ``irq`` after the hardware set is bounded by ``STATUS`` reads four
+``clk_core`` edges apart, not placed on one edge, and the one-edge timing of the term is
+checked exactly only at enable writes and W1C writes. Gate-level simulation and the other
+sign-off groups were not run for this change.
+
 Four-state reset check
 ----------------------
 
