@@ -570,8 +570,9 @@ registers keep 10 ps (the 5 ps goal, and as much again for the load and the rero
 a longer branch loads a leaf more. Twelve leaves lie within 30 um, with 8.8 to 13.3 ps of
 hold at their worst register. The nearest, ``clkdelay_49_net`` at 6.3 um with 11.0 ps, is
 the leaf of the other ``IRQ_ENABLE`` bits and of ``w_data[3]``, so the data path into the
-new flop starts and ends on one leaf. Its 23 registers' worst hold before and after the
-change is in the run record and in the stage's timing check (``spare_timing.txt``).
+new flop starts and ends on one leaf. In run 22 the leaf's 23 registers kept 10.82 ps of
+hold at FF after the change against 11.04 ps before (20.45 against 20.59 ps at TT, 35.54
+against 35.63 ps at SS), and the new flop itself has 32.0 ps at FF.
 
 Hold before the change
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -627,12 +628,65 @@ outputs of the used spares, the 6 tap nets that gain a load (the write enable, t
 the new sums take over, the clock leaf, and the TIELO and TIEHI nets of groups 3 and 9,
 whose spares leave them: 21 nets, the figure of the sign-off's ``nets_rerouted`` goal.
 
-The tap nets run on M2 to M4 in release 2.0, and every new connection is under about 25 um
-(the longest, the new ``irq`` term from group 3 to group 9, about 17 um), so the global route
-gives the changed nets guides on M2 to M4. The detailed router still took the ``irq`` term
-onto M5 for part of its run across the register block, so the change needs M1 to M5. M6 to
-M9 and the vias V5 to V8 keep release 2.0's shapes, and the sign-off's frozen check holds
-them (``layers``). The stage stops if a changed net has a wire above M5.
+The tap nets run on M2 to M4 in release 2.0, and the spares stand within about 20 um of
+what they serve, so the global route gives the changed nets guides on M2 to M4. The
+detailed router still put short jogs on M5 in two nets (0.3 um in the new ``irq`` term and
+0.2 um in group 9's TIEHI net), so the change needs M1 to M5. M6 to M9 and the vias V5 to V8
+keep release 2.0's shapes, and the sign-off's frozen check holds them (``layers``). The
+stage stops if a changed net has a wire above M5. The routes, measured on the final
+databases by ``runs/spare_routes.tcl`` (run 22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins
+     - Release 2.0 (um)
+     - Release 2.1 (um, by layer)
+   * - ``irq_abort_term`` (new ``irq`` term, group 3 to group 9)
+     - 2
+     - none
+     - 19.3 (M2 1.6, M3 3.1, M4 14.3, M5 0.3)
+   * - ``read_bit3_terms_abort`` (read sum to the AO221)
+     - 2
+     - none
+     - 15.7 (M2 0.6, M3 5.4, M4 9.6)
+   * - ``read_irq_enable_abort_n`` (read term, group 3 to group 9)
+     - 2
+     - none
+     - 15.0 (M2 0.9, M3 1.1, M4 13.0)
+   * - ``irq_terms_abort`` (``irq`` sum to the AND2)
+     - 2
+     - none
+     - 7.8 (M2 1.6, M3 4.5, M4 1.6)
+   * - ``irq_enable_abort_d``, ``_n``, ``_next``, ``irq_enable_write`` (inside group 3)
+     - 2 to 4
+     - none
+     - 4.3, 3.8, 1.2 and 1.6
+   * - Write enable (``_057069_``)
+     - 7
+     - 28.1
+     - 30.6
+   * - Block reset of ``clk_dec`` (``net8312``)
+     - 34
+     - 67.1
+     - 69.8
+   * - ``w_data[3]``'s QN, ``STATUS.ABORT``'s QN, the two address terms
+     - 5 to 6
+     - 9.8, 3.4, 3.8 and 5.9
+     - 12.5, 12.7, 13.0 and 15.1
+   * - Sum nets taken over (``_058060_``, ``_042039_``)
+     - 2
+     - 15.7 and 12.0
+     - 17.4 and 22.4
+   * - Clock leaf ``clkdelay_49_net``
+     - 25
+     - 29.1
+     - 33.3
+   * - TIELO and TIEHI nets of groups 3 and 9
+     - 5 to 20
+     - 6.2 to 7.6
+     - 5.8 to 6.3 (group 9's TIEHI with 0.2 on M5)
 
 Budgets at 937.5 ps
 ~~~~~~~~~~~~~~~~~~~
@@ -665,3 +719,10 @@ Budgets at 937.5 ps
        the new flop, at SS, TT and FF. The new flop shares its leaf with the two enables
        that already cross into ``irq``, so its crossing skew is theirs to within its own
        branch of the leaf
+
+In run 22 the view read, at the data pins of the change's endpoints, setup slack at SS of
+630 ps at ``irq`` (657 ps in release 2.0), 276 ps at ``s_axil_rdata[3]`` (320 ps) and
+1,333 ps at the new flop, since the new OR3 and AND3 sit in series on release 2.0's paths to
+the first two. Hold at FF reads 59.7 ps at ``irq`` (40.3 ps), 37.7 ps at
+``s_axil_rdata[3]`` (37.6 ps) and 32.0 ps at the new flop. The block's worst setup and hold
+at every corner in func are release 2.0's to the last digit.

@@ -464,8 +464,10 @@ The interface page says that ``ABORT`` is set again at each edge while the reset
 the job open, but no test makes a W1C of ``ABORT`` later in a long ``rst_in_n`` or
 ``rst_dec_n`` reset, so that rule is not tested. The rise of ``irq`` after the hardware set is bounded by ``STATUS`` reads four
 ``clk_core`` edges apart, not placed on one edge, and the one-edge timing of the term is
-checked exactly only at enable writes and W1C writes. Gate-level simulation and the other
-sign-off groups were not run for this change.
+checked exactly only at enable writes and W1C writes. The full sign-off of release 2.1
+(run 22) ran the same bench on the ECO's netlist (gatesim, 24 of 24 items) and proved the
+netlist against the patched RTL (equiv and rtl), where the spare flop ``spare_3_0`` was
+matched to the RTL's ``irq_enable_abort``.
 
 Four-state reset check
 ----------------------
@@ -917,6 +919,25 @@ sign-off and every one of these scripts passed on release 2.0's database (run 19
 byte): scan shift (8 chains, 7,476 flops), SLVT share 10.4%, clock report, idle power 5.8%,
 reset check, abstract check (345 signal pins against release 1.0's floorplan), Liberty ports
 at SS and FF, floorplan check, and the verdict check (``runs/run21_release.rst``).
+
+Release 2.1's checks
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs the same scripts on release 2.1's database, with the abstract compared
+pin by pin against release 2.0's final database, and two more. The ECO stage's timing check
+(``scripts/spare_timing_check.py``) reads the view's reports at SS, TT and FF in func before
+and after the change: the view on release 2.0's database must give the sign-off's figures of
+run 21 to 0.05 ps, and release 2.1 must keep 5 ps of hold at every corner, at the change's
+endpoints and at the registers of the new flop's clock leaf. It failed on a report with a
+line cut out, on a hold goal of 12 ps and on a view figure 0.4 ps off the sign-off's. The
+spare page check writes ``doc/spare_cells.rst`` again from release 2.1's final DEF and fails
+if the committed page differs (seen failing on a page with one line added); the page's
+generator fails when spares drive nets and no release is named. In run 22 every script
+passed on release 2.1's database: scan shift (8 chains, 7,476 flops, the used spare flop
+outside them), SLVT share 10.4%, clock report (insertion 320.6, 291.5 and 307.9 ps at SS,
+skew 55.2 ps, crossings 40.1 ps), idle power at 1066.7 MHz 5.8% (1.040 of 17.923 mW), reset
+check, abstract check (345 signal pins equal to release 2.0's), Liberty ports at SS and FF,
+floorplan check and the spare page (``runs/run22_eco.rst``).
 
 Sign-off verdicts
 ~~~~~~~~~~~~~~~~~

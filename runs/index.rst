@@ -278,6 +278,18 @@ are estimates. The sign-off figures of each recorded run are in ``signoff.csv``.
      - 0 router violations, sign-off routing and drc pass
      - 8,439
      - ``run21_release.rst``
+   * - 22
+     - release 2.1 (eco/release_2_1_rtl.patch), commit cb2ed57 and its working tree, on run
+       21's database
+     - metal-only ECO (``8_4_spare_eco``, six attempts), final, views; SIGNOFF PASS for
+       ``lzxd_8533_eco1``, every project script passes
+     - +6.7
+     - 0
+     - +5.5 (FF, both modes)
+     - 0
+     - 0 router violations on the 21 changed nets, sign-off routing and drc pass
+     - 8,439 (no cell changed)
+     - ``run22_eco.rst``
 
 Diagnostics that ran no flow stage: ``check_tiles.rst`` (where the router's own check puts
 its markers, measured on run 9's and run 14's databases); ``gds_compare.py`` (GDS
@@ -295,4 +307,5 @@ incremental mode, stopped) and 14 (changed nets against FIXED neighbours, signed
 15 rebuilt both releases from nothing in one ``make signoff``. Release 2.0, the
 LPDDR5X-8533 grade, starts with run 16's measurement. Run 20 rebuilt releases 1.0 and 1.1 again from nothing, with the
 checkout that release 2.0 changed, byte for byte. Run 21 built release 2.0 from nothing in one ``make
-signoff``, byte for byte run 19's database, and signed it off.
+signoff``, byte for byte run 19's database, and signed it off. Run 22 made release 2.1 on run 21's database, in
+metal only, from release 2.0's spare cells.

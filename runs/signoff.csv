@@ -39,6 +39,26 @@ lzxd_8533,setup_slack_ns,0.006699
 lzxd_8533,synth_cells,60566
 lzxd_8533,timed_endpoints,33286
 lzxd_8533,wire_length_um,557903
+lzxd_8533_eco1,bench_cycles,3818
+lzxd_8533_eco1,bench_idle_end_ns,6172.7
+lzxd_8533_eco1,bench_idle_start_ns,3827.7
+lzxd_8533_eco1,bench_load_end_ns,3672
+lzxd_8533_eco1,bench_load_start_ns,90.8
+lzxd_8533_eco1,bench_peak_bytes_per_cycle,16
+lzxd_8533_eco1,bench_rebuild_cycles,578
+lzxd_8533_eco1,cell_area_um2,8439.21
+lzxd_8533_eco1,core_area_um2,38832.8
+lzxd_8533_eco1,die_area_um2,40601.3
+lzxd_8533_eco1,excepted_endpoints,36
+lzxd_8533_eco1,exceptions,8
+lzxd_8533_eco1,hold_slack_ns,0.005546
+lzxd_8533_eco1,max_delays_ns,0.9375
+lzxd_8533_eco1,period_ns,0.9375
+lzxd_8533_eco1,power_mw,78.6561
+lzxd_8533_eco1,setup_slack_ns,0.006699
+lzxd_8533_eco1,synth_cells,60475
+lzxd_8533_eco1,timed_endpoints,33288
+lzxd_8533_eco1,wire_length_um,558022
 lzxd_eco1,bench_cycles,3818
 lzxd_eco1,bench_idle_end_ns,6580.8
 lzxd_eco1,bench_idle_start_ns,4080.8

@@ -24,9 +24,14 @@ proc lengths {block name} {
     while {[$paths getNextShape $shape]} {
       set box [odb::dbWirePathShape_shape_get $shape]
       if {[$box isVia]} continue
-      set length [expr {max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
-      dict set by_layer [[$box getTechLayer] getName] \
-        [expr {[dict exists $by_layer [[$box getTechLayer] getName]] ? [dict get $by_layer [[$box getTechLayer] getName]] : 0} + double($length) / $dbu]
+      set dx [expr {[$box xMax] - [$box xMin]}]
+      set dy [expr {[$box yMax] - [$box yMin]}]
+      set length [expr {max($dx, $dy) - min($dx, $dy)}]
+      set layer [[$box getTechLayer] getName]
+      if {![dict exists $by_layer $layer]} {
+        dict set by_layer $layer 0.0
+      }
+      dict set by_layer $layer [expr {[dict get $by_layer $layer] + double($length) / $dbu}]
     }
   }
   return $by_layer
