@@ -52,8 +52,9 @@ Each port budget is taken against the clock's mean arrival at the block's own re
 the SoC must clock its flops on the block's ports that much later than the ``clk_core`` pin.
 That latency belongs to the final run and is given, per clock and corner, on the page "Clock
 latency, skew and idle power" (release 1.1, run 10) and on the page "Release 2.0: clock
-latency, skew and idle power" (run 19), which ``scripts/clock_power_page.py`` writes from the
-clock report. Release 2.0's ``clk_core`` mean is 293.5 ps at SS and 193.0 ps at FF.
+latency, skew and idle power" (run 19) and "Release 2.1: clock latency, skew and idle power"
+(run 22), which ``scripts/clock_power_page.py`` writes from the clock report. The ``clk_core``
+mean of releases 2.0 and 2.1 is 293.5 ps at SS and 193.0 ps at FF.
 
 Divider alignment
 -----------------

@@ -14,7 +14,7 @@ G8533_UNCHAINED = spare_*
 G8533_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(G8533_VARIANT) DESIGN_JSON=$(G8533_DESIGN) \
   CORE_PERIOD=$(G8533_PERIOD) GRADE=8533 EARLY_CONFIG=$(G8533_CONFIG) CHECK_UNCHAINED='$(G8533_UNCHAINED)'
 
-.PHONY: g8533-src g8533-synth g8533-place g8533-cts g8533-route g8533-flow g8533-views g8533-bench g8533-ci g8533-picture g8533-spare-page
+.PHONY: g8533-src g8533-synth g8533-place g8533-cts g8533-route g8533-flow g8533-views g8533-bench g8533-ci g8533-picture
 
 # Patched copy of the sources: release 1.1's patches, then the grade's own
 g8533-src: $(G8533)/design.json
@@ -52,11 +52,8 @@ g8533-views: $(G8533)/design.json
 g8533-picture:
 	$(G8533_MAKE) flow-picture
 
-# The page of spare cells in doc/, from the final DEF; the group count is the settings'
-g8533-spare-page:
-	$(PYTHON) scripts/spare_table.py $(G8533_RESULTS)/9_final.def --groups 45 \
-	  --source "release 2.0's final DEF ($(G8533_RESULTS)/9_final.def)" > doc/spare_cells.rst.new
-	mv doc/spare_cells.rst.new doc/spare_cells.rst
+# The page of spare cells in doc/ is written from release 2.1's final DEF, which also shows
+# what release 2.1 uses (g8533-eco1-spare-page in flow/grade_8533_eco1.mk).
 
 g8533-bench: $(G8533)/design.json
 	signoff run $(G8533_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/g8533_bench

@@ -26,7 +26,7 @@ on both, except where the cell says so.
 | Skew within a domain, at crossing flops | 80 ps or less | 43.1 ps, 41.0 ps (SS) | 55.2 ps, 40.1 ps (SS) |
 | Clock slew | 60 ps at TT | 37.1 ps | 34.3 ps |
 | Slew and capacitance | Liberty and SDC limits | 0 pins over | 0 pins over |
-| Idle power | 15% of full load or less | 5.7% | 5.8% (1.040 of 17.923 mW) |
+| Idle power | 15% of full load or less | 5.7% | 5.8% (1.040 of 17.923 mW; page "Release 2.1: clock latency, skew and idle power") |
 | Power on the workload | not specified | 73.91 mW at TT | 78.66 mW at TT (2.0: 78.66) |
 | SLVT share | 35% of cells or less | 9.3% (1.0: 9.4%) | 10.4% |
 | Outline and pins | 40,400 to 40,800 um2, 1.6:1 | 40,601.3 um2, 1.600; release 1.0's | release 1.0's pins (frozen in 2.0 and 2.1) |
@@ -149,7 +149,9 @@ pytest. Only a SIGNOFF PASS from `signoff` counts as signed off. `scripts/setup.
 CI runs the model tests, the benches of all four releases (release 1.0's with coverage and
 mutants), the reset check and release 2.0's flow through placement with its checks and the
 early sign-off. Release 2.1 changes no stage before the ECO, so the placement gate of
-release 2.0 serves it too. The CI figures of this commit are not measured yet.
+release 2.0 serves it too. A fresh clone of commit d77035b with an empty build folder and
+an empty HOME passed it: 9 of 9 steps in 1,355 s on 7 cores (8 to 14), beside a sign-off run
+on the others.
 
 The build folder `build/` may be a link to a cache folder. Every result is rebuilt from
 committed files.
