@@ -290,6 +290,17 @@ are estimates. The sign-off figures of each recorded run are in ``signoff.csv``.
      - 0 router violations on the 21 changed nets, sign-off routing and drc pass
      - 8,439 (no cell changed)
      - ``run22_eco.rst``
+   * - 23
+     - releases 2.0 and 2.1 as in runs 21 and 22, commit d77035b, in run 21's build folder
+     - ``make signoff`` with every stage standing: SIGNOFF PASS for ``lzxd_8533`` and
+       ``lzxd_8533_eco1``, every project script passes on both
+     - +6.7 (both)
+     - 0
+     - +5.5 (FF, both modes, both)
+     - 0
+     - sign-off routing and drc pass
+     - 8,439
+     - ``run23_signoff.rst``
 
 Diagnostics that ran no flow stage: ``check_tiles.rst`` (where the router's own check puts
 its markers, measured on run 9's and run 14's databases); ``gds_compare.py`` (GDS
@@ -308,4 +319,5 @@ incremental mode, stopped) and 14 (changed nets against FIXED neighbours, signed
 LPDDR5X-8533 grade, starts with run 16's measurement. Run 20 rebuilt releases 1.0 and 1.1 again from nothing, with the
 checkout that release 2.0 changed, byte for byte. Run 21 built release 2.0 from nothing in one ``make
 signoff``, byte for byte run 19's database, and signed it off. Run 22 made release 2.1 on run 21's database, in
-metal only, from release 2.0's spare cells.
+metal only, from release 2.0's spare cells. Run 23 ran ``make signoff`` over both grade releases in that build
+folder, with nothing to rebuild.

@@ -87,13 +87,16 @@ Closed:
   report, idle power at 1066.7 MHz, reset check, LEF check against release 2.0's pins,
   Liberty ports at SS and FF, floorplan check, spare page). Its plan was reviewed (rows E1
   to E7 of `doc/design_review.rst`).
+- `make signoff` over releases 2.0 and 2.1 in run 21's build folder (run 23, commit
+  d77035b): nothing to rebuild, SIGNOFF PASS for `lzxd_8533` and `lzxd_8533_eco1` (30
+  passed each), every project script passing on both, verdict check PASS, in 58 minutes.
 - RTL freeze at 83a9f55; releases 1.1, 2.0 and 2.1 change it only through `eco/`.
 
 Open:
 
 - Release 2.1 is not released: the one uninterrupted `make signoff` on a fresh clone with
   an empty build folder, which must build release 2.0 byte for byte as run 19 and release
-  2.1 as run 22 and sign off both, has not run (expected about 5.5 hours at 8 threads).
+  2.1 as run 22 and sign off both, has not run (expected about 4.5 hours at 8 threads).
 - The ECO's own timing view judges mode func only: OpenSTA passes no clock edge through an
   ICG whose test enable is held at 1, so in shift the view leaves the divided and gated
   registers untimed, and shift is judged by the sign-off alone.
@@ -142,7 +145,7 @@ pytest. Only a SIGNOFF PASS from `signoff` counts as signed off. `scripts/setup.
 | `make g8533-ci` | Release 2.0: synthesis through placement with the CI checks, the early sign-off and the floorplan check (`make flow-ci` does the same for release 1.0) |
 | `make views` | Release 2.1: release 2.0's flow to GDS, the ECO stage and the views, with LEF, Liberty (slow and fast), netlist, SPEF and SDC in `build/views` |
 | `make views-2.0`, `make views-1.1`, `make views-1.0` | The same views of releases 2.0, 1.1 and 1.0 in `build/views_2_0`, `build/views_1_1` and `build/views_1_0` |
-| `make signoff` | Releases 2.0 and 2.1: both flows, `signoff run` in full on `signoff/lzxd_8533.toml` and `signoff/lzxd_8533_eco1.toml`, and the project's own checks on both (scan shift, SLVT share, clock latency and skew, idle power, reset check, abstract check against the reference pins, Liberty port comparison at SS and FF, floorplan check, and for 2.1 the spare page); fails unless both verdicts are SIGNOFF PASS. About 5.5 hours at 8 threads |
+| `make signoff` | Releases 2.0 and 2.1: both flows, `signoff run` in full on `signoff/lzxd_8533.toml` and `signoff/lzxd_8533_eco1.toml`, and the project's own checks on both (scan shift, SLVT share, clock latency and skew, idle power, reset check, abstract check against the reference pins, Liberty port comparison at SS and FF, floorplan check, and for 2.1 the spare page); fails unless both verdicts are SIGNOFF PASS. About 4.5 hours at 8 threads |
 | `make signoff-1.1` | Releases 1.0 and 1.1: release 1.0's flow and the ECO, each signed off and checked in the same way; about 5.5 hours |
 | `bash .ci/run` | Everything that CI runs; the test command of this repository |
 
