@@ -80,13 +80,42 @@ violations that run 11's held-net routing had left (its third check pass) lie in
 tiles: 25 of that report's 662 markers are off every boundary, corner spacing between two
 different nets among them.
 
+Whole die
+---------
+
+On 2026-12-27, with nothing else running on the machine, ``runs/check_tiles.tcl`` checked the
+whole die in one piece (box 0 0 253584 160110, step 570, 6 threads on cores 0 to 5). Each
+check took about 3 minutes and 40.0 GB at its peak (``/usr/bin/time``: maximum resident set
+39,961,904 kB for release 2.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Markers
+     - Within 0.045 um of a 3.990 um tile boundary
+     - By type
+   * - release 1.0, run 15's ``base/9_final.odb`` (run 9's byte for byte)
+     - 662
+     - 662
+     - 437 end-of-line keep-out, 104 metal spacing, 55 corner spacing, 47 end-of-line
+       spacing, 19 minimum width
+   * - release 2.1, run 22's ``g8533_eco1/9_final.odb``
+     - 718
+     - 718
+     - 488 end-of-line keep-out, 107 metal spacing, 51 corner spacing, 42 end-of-line
+       spacing, 30 minimum width
+
+Every marker over both dies lies on a tile boundary, and none of release 2.1's names one of
+the 21 nets that its ECO routed. So the whole-die check agrees with the boxes: the markers
+come from the check's tiling.
+
 What was not done
 -----------------
 
-- The whole die was not checked in one piece: two such checks (run 9's routed and final
-  databases) grew past 26 GB and 40 GB beside run 15 and were ended by the out-of-memory
-  killer, as their OOM score made them the first to go. The statement above rests on the
-  three boxes and on run 14's check passes.
+- Earlier whole-die checks (run 9's routed and final databases) grew past 26 GB and 40 GB
+  beside run 15 and were ended by the out-of-memory killer, as their OOM score made them the
+  first to go; the whole-die check above ran alone.
 - The 8 markers that the 0.600 um grid gives in the second box of release 1.1 were not
   traced. They lie on wires that were routed under the 0.570 um grid and are not found by
   the check under that grid.

@@ -90,6 +90,10 @@ Closed:
 - `make signoff` over releases 2.0 and 2.1 in run 21's build folder (run 23, commit
   d77035b): nothing to rebuild, SIGNOFF PASS for `lzxd_8533` and `lzxd_8533_eco1` (30
   passed each), every project script passing on both, verdict check PASS, in 58 minutes.
+- The router's own check (`drt::check_drc`) over the whole die in one piece (40 GB, alone on
+  the machine): 662 markers on release 1.0's database and 718 on release 2.1's, every one on
+  a boundary of the check's tiles and none on a net of release 2.1's ECO; the sign-off's
+  routing check counts none (`runs/check_tiles.rst`).
 - RTL freeze at 83a9f55; releases 1.1, 2.0 and 2.1 change it only through `eco/`.
 
 Open:
@@ -100,9 +104,6 @@ Open:
 - The ECO's own timing view judges mode func only: OpenSTA passes no clock edge through an
   ICG whose test enable is held at 1, so in shift the view leaves the divided and gated
   registers untimed, and shift is judged by the sign-off alone.
-- The router's own check (`drt::check_drc`) puts markers on release 1.0's database that the
-  sign-off's routing check does not count; every one measured lies on a boundary of the
-  check's tiles (`runs/check_tiles.rst`), but the whole die was not checked in one piece.
 - The kit's deck flags V6 and V7 under the M7 and M8 straps (review row M1); the sign-off
   counts both among a stock block's classes.
 - The SRAM macros have typical-only models, so every figure that involves them is an
