@@ -301,6 +301,18 @@ are estimates. The sign-off figures of each recorded run are in ``signoff.csv``.
      - sign-off routing and drc pass
      - 8,439
      - ``run23_signoff.rst``
+   * - 24
+     - release 2.1, fresh clone of 584d546, release 2.0's final database copied into an empty
+       build folder
+     - release 2.1's ECO and final stages: databases, netlist, DEF and abstract byte for byte
+       run 22's
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - the router's check clean on the 21 nets
+     - 8,439
+     - ``run24_repeat.rst``
 
 Diagnostics that ran no flow stage: ``check_tiles.rst`` (where the router's own check puts
 its markers, measured on run 9's and run 14's databases); ``gds_compare.py`` (GDS
@@ -320,4 +332,4 @@ LPDDR5X-8533 grade, starts with run 16's measurement. Run 20 rebuilt releases 1.
 checkout that release 2.0 changed, byte for byte. Run 21 built release 2.0 from nothing in one ``make
 signoff``, byte for byte run 19's database, and signed it off. Run 22 made release 2.1 on run 21's database, in
 metal only, from release 2.0's spare cells. Run 23 ran ``make signoff`` over both grade releases in that build
-folder, with nothing to rebuild.
+folder, with nothing to rebuild. Run 24 repeated release 2.1's stages from a fresh clone, byte for byte.

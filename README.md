@@ -90,6 +90,9 @@ Closed:
 - `make signoff` over releases 2.0 and 2.1 in run 21's build folder (run 23, commit
   d77035b): nothing to rebuild, SIGNOFF PASS for `lzxd_8533` and `lzxd_8533_eco1` (30
   passed each), every project script passing on both, verdict check PASS, in 58 minutes.
+- Release 2.1's ECO and final stages from a fresh clone of 584d546 with only release 2.0's
+  final database copied in (run 24): databases, netlist, DEF and abstract byte for byte run
+  22's, the SPEF equal but for its date.
 - The router's own check (`drt::check_drc`) over the whole die in one piece (40 GB, alone on
   the machine): 662 markers on release 1.0's database and 718 on release 2.1's, every one on
   a boundary of the check's tiles and none on a net of release 2.1's ECO; the sign-off's
