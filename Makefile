@@ -129,6 +129,7 @@ include flow/flow.mk
 include flow/eco1.mk
 include flow/grade_8533.mk
 include flow/grade_8533_eco1.mk
+include flow/grade_8533_2_2.mk
 
 clean:
 	rm -rf build/flow build/signoff build/tb

@@ -1,5 +1,5 @@
 # Tuncurry-LZXD sign-off configuration for the flat block lzxd
-include = ["signoff/lzxd.limits.toml", "signoff/lzxd_common.toml", "signoff/lzxd_modes.toml"]
+include = ["signoff/lzxd.limits.toml", "signoff/lzxd_common.toml", "signoff/lzxd_reset_dec.toml", "signoff/lzxd_modes.toml"]
 design = "design.json"
 
 # The flow variant whose final database is judged (make's FLOW_VARIANT)

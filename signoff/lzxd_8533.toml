@@ -1,6 +1,6 @@
 # Tuncurry-LZXD sign-off configuration of release 2.0, the LPDDR5X-8533 grade: release 1.1's
 # function with clk_core at 937.5 ps, in release 1.0's outline and pins
-include = ["signoff/lzxd_8533.limits.toml", "signoff/lzxd_common.toml"]
+include = ["signoff/lzxd_8533.limits.toml", "signoff/lzxd_common.toml", "signoff/lzxd_reset_dec.toml"]
 design = "build/g8533/design.json"
 
 [vars]

@@ -1,6 +1,6 @@
 # Tuncurry-LZXD sign-off configuration of release 2.1: IRQ_ENABLE.ABORT as a metal-only ECO
 # on release 2.0's final database
-include = ["signoff/lzxd_8533.limits.toml", "signoff/lzxd_common.toml"]
+include = ["signoff/lzxd_8533.limits.toml", "signoff/lzxd_common.toml", "signoff/lzxd_reset_dec.toml"]
 design = "build/g8533_eco1/design.json"
 
 [vars]

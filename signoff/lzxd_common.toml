@@ -35,21 +35,14 @@ reason = "tkeep is contiguous from bit 0 with at least one byte, so bit 0 is alw
 
 # Reset pins
 # Each reset pin reaches two chains in the clock generator: the two-flop synchronizer
-# that carries both edges to the logic, and the port-mask synchronizer with
-# asynchronous assertion and a two-flop release.
+# that carries both edges to the logic, and the port-mask synchronizer. rst_dec_n's
+# entry differs between releases and stands in each release's configuration.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_clkgen.u_sync_core.stage", "u_clkgen.u_port_core.stage", "u_clkgen.u_port_core.sync_reset_n"]
 modes = ["func"]
 reason = "the core reset pin is asynchronous and synchronized in the clock generator"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_dec_n"]
-to = ["u_clkgen.u_sync_dec.stage", "u_clkgen.u_port_dec.stage", "u_clkgen.u_port_dec.sync_reset_n"]
-modes = ["func"]
-reason = "the decode reset pin is asynchronous and synchronized in the clock generator"
 
 [[crossing]]
 scheme = "reset"

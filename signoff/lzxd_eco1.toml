@@ -1,6 +1,6 @@
 # Tuncurry-LZXD sign-off configuration of release 1.1: the sync-mismatch interrupt as an ECO
 # on release 1.0's final database
-include = ["signoff/lzxd.limits.toml", "signoff/lzxd_common.toml", "signoff/lzxd_modes.toml"]
+include = ["signoff/lzxd.limits.toml", "signoff/lzxd_common.toml", "signoff/lzxd_reset_dec.toml", "signoff/lzxd_modes.toml"]
 design = "build/eco1/design.json"
 
 [vars]
