@@ -62,7 +62,8 @@ Every block starts with a header. The size counts output bytes.
      - 1, or 1 + 16
      - A first bit of 1 means 32768. A first bit of 0 is followed by the size in 16 bits
 
-A size of 0 is legal, and the next block header follows at once. A block may declare more bytes
+A size of 0 is legal. The block's aligned tree and code lengths, or its alignment and R
+values, are still sent, and the next block header follows them. A block may declare more bytes
 than the job still needs, because the job ends when OUT_SIZE bytes exist.
 
 An aligned block then sends the eight aligned-tree lengths, 3 bits each. Verbatim and aligned
@@ -321,9 +322,9 @@ translation size S is also taken as a signed 32-bit value.
 
    * - Condition
      - Operand written
-   * - 0 ≤ A < S
+   * - −p ≤ A < S and A ≥ 0
      - A − p
-   * - −p ≤ A < 0
+   * - −p ≤ A < S and A < 0
      - A + S
    * - otherwise
      - A, unchanged
@@ -358,8 +359,9 @@ engine stood.
      - A block type is 0, 4, 5, 6 or 7. The type is checked once the whole block header is read
    * - 2
      - A tree is over-subscribed, or incomplete and not empty, or a pretree is empty. The
-       aligned tree is checked after its 8 lengths, each pretree after its 20 lengths, the main
-       tree after all 496 lengths and the length tree after its 249 lengths. An empty pretree
+       aligned tree is checked after its 8 lengths and each pretree after its 20 lengths. The
+       main tree is checked together with the length tree after the length tree's 249 lengths,
+       so a stream that ends inside those ends with code 6 even after a bad main tree. An empty pretree
        is an error at once because every run decodes at least one symbol with it. Also raised when a pretree run (17, 18 or 19) goes
        past the end of its range, or the symbol after 19 is above 16, checked once the run's
        extra bits and value symbol are read

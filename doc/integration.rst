@@ -67,11 +67,12 @@ clock edge away from the fabric's. The clock controller drives ``div_sync`` high
 ``clk_dec`` at E + 2k. For example, a pulse sampled at edge 100 gives ``clk_in`` edges at
 100, 104, 108 and ``clk_dec`` edges at 100, 102, 104.
 
-The pulse is taken only during a block reset (all three reset pins low). It may come at any
-edge from the one at which the block first sees all three low until the release of the last
-one. The block delays it by three edges to line it up with its reset synchronizers, and then
-holds every domain in reset for 15 more ``clk_core`` cycles. Two rules follow for the clock
-controller:
+The pulse belongs to a block reset (all three reset pins low). It may come at any edge from
+the one at which the block first sees all three low until the release of the last one, so
+the controller can send it after one or two of the resets have been released. The block
+delays it by three edges to line it up with its reset synchronizers, and then holds every
+domain in reset for 15 more ``clk_core`` cycles, however early the pins were released. Two
+rules follow for the clock controller:
 
 * Every block reset must carry one ``div_sync`` pulse. Without it the block clears its
   aligned flag at the start of the reset and keeps every domain in reset until a block reset
@@ -79,7 +80,7 @@ controller:
 * The first reset after power-up must be a block reset, because the phase counter and the
   aligned flag start unknown.
 
-A pulse outside a block reset that agrees with the counter changes nothing. One that
+A pulse outside that window that agrees with the counter changes nothing. One that
 disagrees is ignored and sets ``STATUS.SYNC_MISMATCH``.
 
 Resets
@@ -100,9 +101,11 @@ must run while a reset is held. The sequence at power-up is:
 #. Start transfers at any time. A request or stream word presented before the domain is
    out of reset waits for the block's ready, as the AXI handshake requires.
 
-The SoC needs no cycle count after the release. Every ready output is low from the moment
-its reset asserts, and a ``div_sync`` late in the reset keeps the domains in reset for up to
-about 15 ``clk_core`` cycles after the release. What a reset of one domain alone does to a
+The SoC needs no cycle count after the release. Every port is masked while its reset is
+asserted (the interface page gives the AXI4-Lite mask's timing), and a ``div_sync`` at the
+release of the last reset keeps the domains in reset for 20 ``clk_core`` cycles after it, so
+a waiting AXI4-Lite request is then taken 22 cycles and a waiting ``s_axis`` word 28 cycles
+after the release. What a reset of one domain alone does to a
 job in flight is on the interface page.
 
 Port budgets

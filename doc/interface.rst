@@ -4,8 +4,29 @@ Interface
 This page gives what an integrator or a testbench sees of ``lzxd``: its ports, clocks,
 resets, registers and the rules of a job. Wherever two requests can meet on one
 address or resource, the outcome is stated, or the order is stated to be free.
-It describes revision 2.1 (releases 2.1 and later). Revisions 1.0, 1.1 and 2.1 differ
-only in the interrupt (see Interrupt under Registers), and release 2.0 is revision 1.1.
+It describes revision 2.2 (releases 2.2 and later). Each revision changed the ports as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Releases
+     - Change at the ports
+   * - 1.0
+     - 1.0
+     - First revision
+   * - 1.1
+     - 1.1, 2.0
+     - ``IRQ_ENABLE.SYNC_MISMATCH`` lets ``STATUS.SYNC_MISMATCH`` raise ``irq`` (see Interrupt
+       under Registers)
+   * - 2.1
+     - 2.1
+     - ``IRQ_ENABLE.ABORT`` lets ``STATUS.ABORT`` raise ``irq``
+   * - 2.2
+     - 2.2
+     - ``div_sync`` is taken until the last reset is released, and the AXI4-Lite mask
+       follows ``rst_dec_n`` through a synchronizer on ``clk_dec`` (see Resets)
 
 Ports
 -----
@@ -158,10 +179,11 @@ The block's ``clk_in`` then rises at E + 4k and its ``clk_dec`` at E + 2k, for e
 step with the fabric. For example, if ``div_sync`` is sampled high at edge 100, the block's
 ``clk_in`` rises at edges 100, 104, 108 and its ``clk_dec`` at 100, 102, 104.
 
-``div_sync`` is taken only while the block reset is asserted, or at the edge at which the
-block reset is first seen, or later in the same block reset. A ``div_sync`` that arrives while
-any domain is out of reset and that agrees with the counter changes nothing. One that
-disagrees is ignored, because moving an edge then would shorten a divided clock's cycle.
+``div_sync`` is taken from the edge at which all three resets are first seen low until the
+release of the last of them, so the pulse of a block reset may follow the release of one or
+two resets. A ``div_sync`` outside that window that agrees with the counter changes nothing.
+One that disagrees is ignored, because moving an edge then would shorten a divided clock's
+cycle.
 It sets ``STATUS.SYNC_MISMATCH`` at the first ``clk_dec`` edge that is at least four
 ``clk_core`` edges after the one at which it was sampled. With the clocks of the example
 above, a pulse sampled at edge 101 or at edge 102 sets the bit at edge 106.
@@ -185,26 +207,38 @@ released at any time, in any order. The *block reset* is all three asserted toge
    * - block reset
      - Everything: the AXI4-Lite slave, every register, ``irq``, the aligned flag and all job
        logic. The input buffer is emptied
-     - No port accepts or offers a transfer
+     - No port accepts or offers a transfer, once each port's mask below is up
    * - ``rst_in_n`` alone
      - The input stream logic. The input buffer is emptied and the current job's pending
        ``tlast`` is forgotten, since the fabric drops the rest of the packet
      - ``s_axis_tready`` is low from the moment of assertion
    * - ``rst_dec_n`` alone
      - The bit reader's window, the parser, the table rebuild and the decoder
-     - ``awready``, ``wready``, ``arready`` are low and ``bvalid``, ``rvalid`` are low from the
-       moment of assertion. A request accepted before the reset is answered after it
+     - The AXI4-Lite mask follows the pin through a two-flop synchronizer on ``clk_dec``. It
+       is up from the second ``clk_dec`` edge at which the pin is sampled low until the second
+       at which it is sampled high again, so it changes only just after ``clk_dec`` edges.
+       While it is up, ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low.
+       The slave itself is not reset, so a request accepted before is answered after, and a
+       write whose address and data were both taken still takes effect (see Registers)
    * - ``rst_core_n`` alone
      - The command queue, copy engine and output stage
      - ``m_axis_tvalid`` is low from the moment of assertion. The packet in flight is dropped
        on both sides, because the NoC port shares this reset
 
-A reset of one domain alone ends the job in progress. ``STATUS.ABORT`` is set and
-``STATUS.ERROR`` reads 7. If ``rst_core_n`` was not among the resets, the job's ``m_axis``
+A job is open, and so in progress, from its ``START`` until ``DONE`` is set. A reset of one
+domain alone ends the job in progress. ``STATUS.ABORT`` is set and ``STATUS.ERROR`` reads 7,
+unless the job has already met an error, whose code it keeps. A reset while the NoC still
+holds a complete job's packet therefore aborts that job (ERROR 7), and one while only
+``DRAINING`` is high ends no job. If ``rst_core_n`` was not among the resets, the job's ``m_axis``
 packet is closed with ``tlast``, by a null beat (``tkeep`` zero) when no bytes are pending.
-``STATUS.DONE`` is set when that beat is taken, or at once when ``rst_core_n`` dropped the
-packet. The input is then drained through the job's ``tlast`` word (see Jobs), unless
-``rst_in_n`` was among the resets.
+``DONE`` is set after that beat is taken, as for a complete job (see Jobs), or at once when
+``rst_core_n`` dropped the packet. The input is then drained through the job's ``tlast`` word
+(see Jobs), unless ``rst_in_n`` was among the resets.
+
+``ABORT``, and ``DONE`` when ``rst_core_n`` drops the packet, are set at the fourth or fifth
+``clk_core`` edge after ``rst_core_n`` falls, and at the sixth or seventh after ``rst_dec_n``
+or ``rst_in_n`` falls, counting the first edge after the fall as one. ``irq`` on ``ABORT``
+therefore rises at most eight edges after the fall.
 
 Registers, ``STATUS`` and ``irq`` survive a reset of one domain alone, so software can see
 why a job ended.
@@ -213,9 +247,9 @@ Minimum length
    Every reset, alone or together with others, must be held low for at least 32
    ``clk_core`` cycles (8 ``clk_in`` cycles). Inside the block each reset pin passes a
    two-flop synchronizer on ``clk_core`` (2 to 3 cycles), is registered into each divided
-   domain (up to 4 more), and then clears pipelines of at most 8 ``clk_dec`` cycles. The
-   ``div_sync`` pulse of a block reset can come at any edge from the one at which all three
-   resets are first seen low until the release of the last one.
+   domain (up to 4 more), and then clears pipelines of at most 8 ``clk_dec`` cycles. After
+   a block reset no domain leaves reset before the 20th ``clk_core`` edge after the one at
+   which ``div_sync`` was sampled, even when the last reset was released earlier.
 
 First access after a reset
    An AXI4-Lite request or an ``s_axis`` word presented in the first ``clk_dec`` or
@@ -253,7 +287,7 @@ register uses (reads then return 0 and writes change nothing).
    * - 0x04
      - STATUS
      - R, W1C
-     - [0] BUSY (R), [1] DRAINING (R), [2] DONE (W1C), [3] ABORT (W1C),
+     - [0] BUSY (R, see below), [1] DRAINING (R), [2] DONE (W1C), [3] ABORT (W1C),
        [4] SYNC_MISMATCH (W1C), [5] START_IGNORED (W1C), [11:8] ERROR (R, the last job's
        code, cleared by START)
    * - 0x08
@@ -275,7 +309,9 @@ register uses (reads then return 0 and writes change nothing).
    * - 0x18
      - DRAIN_WORDS
      - R
-     - Words discarded by the last drain
+     - Words discarded by the last drain, those before and after a reset of one domain that
+       interrupts it included. A job that discards no word (it used its own ``tlast`` word)
+       leaves it unchanged
    * - 0x1C
      - BLOCKS
      - R
@@ -283,15 +319,22 @@ register uses (reads then return 0 and writes change nothing).
    * - 0x20
      - REBUILD_CYCLES
      - R
-     - ``clk_dec`` cycles of the last table rebuild, from the first count read to the last
-       list write
+     - ``clk_dec`` cycles of the last table rebuild that completed, from the first count read
+       to the last list write
    * - 0x24
      - ID
      - R
      - 0x4C5A5844
 
 Every register resets to 0 on the block reset, apart from ID. A write takes effect at the
-``clk_dec`` edge at which the block raises its ``bvalid``.
+first ``clk_dec`` edge after both its address and its data have been taken at which no
+earlier write response waits, and its ``bvalid`` rises at that edge. This holds while
+``rst_dec_n`` is asserted too, and ``bvalid`` is then shown after the release, so a ``START``
+taken just before ``rst_dec_n`` opens a job that the reset aborts at once.
+
+``BUSY`` is high from an accepted ``START`` until ``DONE`` is set, and while a reset of one
+domain is seen inside the block. A ``START`` during such a reset, or while the NoC still
+holds the last job's packet, is therefore ignored.
 
 ERROR codes:
 
@@ -345,7 +388,8 @@ Meeting requests
    A write and a read of the same register that complete at the same ``clk_dec`` edge: the
    read returns the value from before the write. The write and read channels are otherwise
    independent, and their order is free. A write of ``START`` while ``BUSY`` or ``DRAINING``
-   is ignored and sets ``START_IGNORED``. A W1C write of ``DONE`` or ``SYNC_MISMATCH`` that
+   is ignored and sets ``START_IGNORED``, but the same write's ``FORMAT`` bit is still
+   stored. A W1C write of ``DONE`` or ``SYNC_MISMATCH`` that
    takes effect at the edge at which the hardware sets the bit again leaves it set, and so
 does a W1C of ``ABORT``. A write
    of ``IRQ_ENABLE`` at the edge at which a status bit changes is followed by ``irq`` one
@@ -362,8 +406,12 @@ room, and a job takes buffer words from the first word after the previous job's 
 word.
 
 A job ends complete (ERROR 0) at the edge at which its ``OUT_SIZE``-th byte is produced.
-Its output packet on ``m_axis`` carries exactly ``OUT_SIZE`` bytes, ends with ``tlast``, and
-``DONE`` is set when the ``tlast`` beat is taken. The rest of its input, through its
+Its output packet on ``m_axis`` carries exactly ``OUT_SIZE`` bytes and ends with ``tlast``.
+The output stage registers the handshake first, so ``DONE`` is set at the first ``clk_dec``
+edge at least two ``clk_core`` edges after the one at which the ``tlast`` beat is taken. For
+example, with ``clk_dec`` rising at edges 100, 102 and 104, a ``tlast`` beat taken at edge
+100 sets ``DONE`` at edge 102 (``irq`` rises at 103), and one taken at edge 101 sets it at
+edge 104. The same holds for the closing beat of an aborted job. The rest of its input, through its
 ``tlast`` word, is then drained. Words of the job's stream beyond the last block are not an
 error.
 
@@ -380,8 +428,12 @@ promise beyond that.
 Throughput
 ----------
 
-Between table rebuilds the output stage sends up to 16 bytes per ``clk_core`` cycle. On long
-matches with ``m_axis_tready`` high the rate reaches 16 bytes per cycle. Literals are decoded
-at one per ``clk_dec`` cycle and uncompressed blocks at up to 8 bytes per ``clk_dec`` cycle,
-bounded by the input rate of 8 bytes per ``clk_in`` cycle. A table rebuild takes about
-745 / REBUILD_LANES + 500 ``clk_dec`` cycles after the serial decode of the code lengths.
+Between table rebuilds the output stage sends up to 16 bytes per ``clk_core`` cycle. The
+copy engine spends ceil(L / 16) ``clk_core`` cycles on a match of L bytes, so with
+``m_axis_tready`` high, back-to-back matches of 256 bytes run at 16 bytes per cycle and
+matches of 257 bytes at about 15.1. Literals are decoded at one per ``clk_dec`` cycle and
+uncompressed blocks at up to 8 bytes per ``clk_dec`` cycle, bounded by the input rate of 8
+bytes per ``clk_in`` cycle. After the serial decode of the code lengths, a table rebuild
+walks every length and every main symbol whatever the trees, so it takes the same time in
+every block: ``REBUILD_CYCLES`` reads 578
+with the 12 lanes of this design.

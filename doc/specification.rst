@@ -46,12 +46,12 @@ replace the plan's estimates once known.
    * - ``lzxd_clkgen``
      - clk_core_free
      - Clock mux, clock gates, phase counter, aligned flag, reset levels, idle control
-   * - ``lzxd_reset_sync`` (3)
+   * - ``lzxd_reset_sync`` (2)
      - own free net
-     - Asynchronous assert, two-flop release, masks the domain's handshake outputs
+     - Asynchronous assert, two-flop release, masks a stream port's handshake outputs
    * - ``lzxd_sync``
-     - clk_core_free
-     - Two-flop synchronizer of a reset pin
+     - clk_core_free, clk_dec_free
+     - Two-flop synchronizer of a reset pin, and of ``rst_dec_n`` for the AXI4-Lite mask
    * - ``lzxd_in_stream``
      - clk_in_free
      - AXI4-Stream slave, input buffer writes, word marks
@@ -159,8 +159,9 @@ macro.
 ``REBUILD_LANES`` sets how many lengths the count pass takes per decode cycle. The lengths
 macro gives one 64-bit word, 12 lengths, per cycle, so lanes beyond 12 would idle, and the
 value is 8 to 12. A rebuild then takes about 745 / lanes + 500 decode cycles after the serial
-decode of the lengths, because each list takes one symbol write per cycle. With 12 lanes that
-is about 562 decode cycles, or 1.1 us.
+decode of the lengths, because each list takes one symbol write per cycle. It walks every
+length and every main symbol whatever the trees, so its time is fixed: with 12 lanes
+``REBUILD_CYCLES`` reads 578 decode cycles for every rebuild (1.2 us), where the estimate gives 562.
 
 Copy engine
 -----------
@@ -365,16 +366,20 @@ keep running: clk_core_free (the clock generator's 35 registers) at 1 GHz, clk_d
 Resets
 ------
 
-Each domain has its own active-low reset pin. A reset synchronizer per domain, with
-asynchronous assertion and a two-flop release on the domain's free net, only masks that
-domain's handshake outputs, so no port accepts a transfer from the moment its reset asserts.
-Every other use of a reset sees the pin through a two-flop synchronizer on clk_core, so both
-of its edges are synchronous, and a register in each domain. Every flop outside these
+Each domain has its own active-low reset pin. On each stream port a reset synchronizer, with
+asynchronous assertion and a two-flop release on the domain's free net, only masks the
+port's handshake outputs, so the port accepts no transfer from the moment its reset asserts.
+rst_dec_n does not reset the AXI4-Lite slave, so its mask follows the pin through a two-flop
+synchronizer on clk_dec_free instead and changes only just after the clk_dec edges at which
+both sides take their handshakes. Every other use of a reset sees the pin through a two-flop
+synchronizer on clk_core, so both of its edges are synchronous, and a register in each
+domain. Every flop outside these
 synchronizers has a synchronous reset or none, so every one of them can take a scan flop.
 
-The aligned flag is cleared at the clk_core edge at which the block reset is first seen. Any
-``div_sync`` at or after that edge sets it, while the resets are still asserted too, and
-while it is clear every domain's job reset is held. The interface page gives what each reset
+The aligned flag is cleared at the clk_core edge at which the block reset is first seen. A
+``div_sync`` from that edge until the last of the three resets is seen released sets it, and
+while it is clear, and for 15 clk_core cycles after each pulse, every domain's job reset is
+held. A pulse after the first of staggered releases therefore moves no running clock edge. The interface page gives what each reset
 does and the minimum length of 32 clk_core cycles, which covers the synchronizer (3 cycles),
 the register into the slowest domain (4 cycles), and 8 clk_in cycles of pipeline and
 handshake clearing with margin.

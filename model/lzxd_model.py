@@ -291,8 +291,11 @@ class Decoder:
             aligned_tree = HuffmanTree(aligned_lengths, 7, "aligned")
         read_lengths(reader, self.main_lengths, 0, NUM_CHARS)
         read_lengths(reader, self.main_lengths, NUM_CHARS, MAIN_SYMBOLS)
-        main_tree = HuffmanTree(self.main_lengths, 16, "main")
         read_lengths(reader, self.length_lengths, 0, LENGTH_SYMBOLS)
+
+        # The main tree is checked with the length tree, after the length tree's lengths,
+        # so a stream that ends inside them ends with code 6 even after a bad main tree.
+        main_tree = HuffmanTree(self.main_lengths, 16, "main")
         length_tree = HuffmanTree(self.length_lengths, 16, "length")
 
         remaining = block_size

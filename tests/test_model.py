@@ -172,6 +172,26 @@ def test_incomplete_main_tree():
     assert decode(encoder.finish().stream, 4)[1] == BAD_TREE
 
 
+def test_bad_main_tree_then_input_ended():
+    # One main length of 1 is an incomplete tree, but the stream ends inside the length
+    # tree's lengths, where both trees are checked.
+    def write(writer):
+        writer.bits(0, 1)
+        writer.bits(1, 3)
+        writer.bits(10, 24)
+        pretree(writer, {0: 2, 16: 2, 17: 2, 18: 2})
+        writer.bits(1, 2)
+        for _ in range(5):
+            writer.bits(3, 2)
+            writer.bits(31, 5)
+        pretree(writer, {0: 2, 16: 2, 17: 2, 18: 2})
+        for run in [31, 31, 31, 31, 16]:
+            writer.bits(3, 2)
+            writer.bits(run, 5)
+        pretree(writer, {0: 2, 16: 2, 17: 2, 18: 2})
+    assert decode(raw_stream(write), 10)[1] == INPUT_ENDED
+
+
 def test_pretree_run_past_end():
     def write(writer):
         writer.bits(0, 1)

@@ -48,7 +48,8 @@ Ports
      - Block headers read in the current or last job
    * - ``draining``, ``drain_count[31:0]``
      - out
-     - A drain is running, and the words it has discarded
+     - A drain is running, and the words that the job's drain has discarded since its
+       START, through any reset
    * - ``words_taken[31:0]``
      - out
      - Input words read by the current or last job
@@ -94,7 +95,8 @@ Block parser
 ------------
 
 For every job the parser sends a START command (E8 enable and translation size) once the stream
-header is read, then reads block headers until OUT_SIZE bytes have been produced. It finishes
+header is read, then reads block headers until OUT_SIZE bytes have been produced. A stream that
+ends inside its header still gets the START, followed at once by END 6. Every job finishes
 with an END command that carries the status code, and then requests the drain. ``busy`` stays high
 until the drain has started, so the registers never see a gap between BUSY and DRAINING.
 

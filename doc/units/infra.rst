@@ -62,13 +62,15 @@ The gates follow the new phase from edge E + 4. For example, with ``div_sync`` h
 at edge 100, the counter reads 3 after edge 103 and both divided clocks rise at edge
 104, then clk_dec at 106 and 108 and clk_in at 108.
 
-A pulse is taken only in a block reset, that is, when the synchronized pins show
-all three resets asserted at the edge where the pulse acts or at the one before.
-Because the delay matches the synchronizer, a pulse at any edge from the first that
-samples all three pins low through the last one is taken. The extra flop gives one
-cycle of margin at either end for a synchronizer that resolves late, and in
-simulation it also admits a pulse one edge before the first low edge. Outside a
-block reset the pulse changes nothing. When it disagrees with the counter while the
+A pulse is taken in the window of a block reset. The window opens when the
+synchronized pins show all three resets asserted at the edge where the pulse acts or
+at the one before, and a flop (``block_open``) keeps it open while any of the three is
+still seen asserted and for one edge after. Because the delay matches the
+synchronizer, a pulse at any edge from the first that samples all three pins low
+through the last edge that samples the last pin low is taken, so a pulse after the
+first of staggered releases still counts. The extra flop gives one cycle of margin
+for a synchronizer that resolves late, and in simulation it also admits a pulse one
+edge before the first low edge. Outside the window the pulse changes nothing. When it disagrees with the counter while the
 domains run, the clock generator raises ``sync_mismatch`` for two core cycles and the
 registers set ``STATUS.SYNC_MISMATCH``. A pulse after the release of a block reset
 that had none is not taken either, and the block stays in reset until the next block
@@ -94,15 +96,18 @@ always loads the counter and avoids this.
 Resets
 ------
 
-Each reset pin goes two ways. A ``lzxd_reset_sync`` on the domain's free net
-asserts at once and releases after two edges of that net, and its output only masks
-the domain's handshake outputs at the ports (``s_axis_tready``; ``awready``,
-``wready``, ``bvalid``, ``arready``, ``rvalid``; ``m_axis_tvalid``). The masked
-value is also what the unit behind the port uses as the handshake, so a transfer that
-the port refused is never taken inside. Everything else sees the pin through a
-two-flop ``lzxd_sync`` on clk_core_free, so both edges of the reset are synchronous,
-and through the levels below. The async-reset flops of the three port masks are the
-only ones in the block.
+Each reset pin goes two ways. For the stream ports a ``lzxd_reset_sync`` on the
+domain's free net asserts at once and releases after two edges of that net, and its
+output only masks the port's handshake outputs (``s_axis_tready``,
+``m_axis_tvalid``). rst_dec_n does not reset the AXI4-Lite slave, so its mask of
+``awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid`` is a two-flop
+``lzxd_sync`` on clk_dec_free, which changes only just after the edges at which the
+slave and the SoC's master take their handshakes. The masked value is also what the
+unit behind the port uses as the handshake, so a transfer that the port refused is
+never taken inside. Everything else sees the pin through a two-flop ``lzxd_sync`` on
+clk_core_free, so both edges of the reset are synchronous, and through the levels
+below. The async-reset flops of the two stream masks are the only ones in the
+block.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +194,9 @@ register is full, and each channel carries one request at a time.
 Counters of the units (``IN_WORDS``, ``BLOCKS``, ``REBUILD_CYCLES``, ``OUT_BYTES``,
 ``DRAIN_WORDS``) are copied into shadow registers. A shadow stops following its unit
 while the unit's domain is in reset and until the next START, so a domain reset does
-not clear what software reads. ``DRAIN_WORDS`` follows only during a drain.
+not clear what software reads. ``REBUILD_CYCLES`` copies only a count other than
+zero, which the rebuild unit sets when a rebuild completes, and ``DRAIN_WORDS``
+follows only during a drain.
 
 ``DONE`` is set in three ways: when the output stage's job toggle changes (the
 closing tlast beat was taken), at once when ``core_reset`` rises during a job, or when
