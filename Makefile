@@ -1,6 +1,8 @@
 # Tuncurry-LZXD build and sign-off
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
+# --record, when a run moves the recorded figures
+SIGNOFF_FLAGS ?=
 CONFIG := signoff/lzxd.toml
 
 .PHONY: all setup cases model-test bench mutants early signoff own-checks views reset-check clean
@@ -29,10 +31,12 @@ reset-check:
 	scripts/reset_check.sh
 
 # Hand-off views
-# make views writes release 2.1's views (the LPDDR5X-8533 grade with IRQ_ENABLE.ABORT).
-# Release 2.0's go to build/views_2_0, release 1.1's to build/views_1_1 and release 1.0's to
-# build/views_1_0.
+# make views writes release 2.2's views (the LPDDR5X-8533 grade laid out again with the
+# repairs of release 2.2). The older releases' targets stay for the commits at which the
+# README gives them: release 2.1's views go to build/views_2_1, release 2.0's to
+# build/views_2_0, release 1.1's to build/views_1_1 and release 1.0's to build/views_1_0.
 VIEWS = build/views
+VIEWS_2_1 = build/views_2_1
 VIEWS_2_0 = build/views_2_0
 VIEWS_1_1 = build/views_1_1
 VIEWS_1_0 = build/views_1_0
@@ -48,9 +52,12 @@ define copy_views
 	cp $(1)/9_final_shift.sdc $(2)/lzxd_shift.sdc
 endef
 
-.PHONY: views-2.0 views-1.1 views-1.0 signoff-1.1
-views: g8533-eco1-views
-	$(call copy_views,$(G8533_ECO1_RESULTS),$(VIEWS))
+.PHONY: views-2.1 views-2.0 views-1.1 views-1.0 signoff-2.1 signoff-1.1
+views: g8533-2-2-views
+	$(call copy_views,$(G8533_2_2_RESULTS),$(VIEWS))
+
+views-2.1: g8533-eco1-views
+	$(call copy_views,$(G8533_ECO1_RESULTS),$(VIEWS_2_1))
 
 views-2.0: g8533-views
 	$(call copy_views,$(G8533_RESULTS),$(VIEWS_2_0))
@@ -65,18 +72,32 @@ views-1.0: flow-gds flow-views
 # Every check runs even after a failure, and the target fails if any did. The sign-off
 # command exits 0 on SIGNOFF OPEN and PARTIAL, so its verdicts are read from the reports:
 # only SIGNOFF PASS passes.
+# Release 2.2: the grade's new layout with its configuration, our own checks, the timed
+# AXI4-Lite reset check and the spare page. Its frozen check starts from release 1.0's
+# floorplan, which is built for it.
+signoff: views flow-floorplan
+	status=0; \
+	signoff run $(G8533_2_2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/g8533_2_2 || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(G8533_2_2_RESULTS) OWN_VIEWS=$(VIEWS) \
+	  OWN_DESIGN=$(G8533_2_2)/design.json OWN_OUT=_g8533_2_2 OWN_UNCHAINED='$(G8533_2_2_UNCHAINED)' \
+	  OWN_PERIOD=$(G8533_PERIOD) OWN_PINS=$(FLOW_RESULTS)/2_floorplan.odb OWN_VARIANT=$(G8533_2_2_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory axil-reset-timing || status=1; \
+	$(MAKE) --no-print-directory g8533-2-2-spare-check || status=1; \
+	$(PYTHON) scripts/signoff_verdict.py build/signoff/g8533_2_2/report.json || status=1; \
+	exit $$status
+
 # Releases 2.0 and 2.1: the grade's database with its configuration and our own checks,
 # then the metal-only ECO's with its own. Release 2.0's frozen check starts from release
 # 1.0's floorplan, which is built for it; release 2.1's starts from release 2.0's final
 # database, and its abstract must keep release 2.0's outline and pins.
-signoff: views-2.0 views flow-floorplan
+signoff-2.1: views-2.0 views-2.1 flow-floorplan
 	status=0; \
 	signoff run $(G8533_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/g8533 || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(G8533_RESULTS) OWN_VIEWS=$(VIEWS_2_0) \
 	  OWN_DESIGN=$(G8533)/design.json OWN_OUT=_g8533 OWN_UNCHAINED='$(G8533_UNCHAINED)' \
 	  OWN_PERIOD=$(G8533_PERIOD) OWN_PINS=$(FLOW_RESULTS)/2_floorplan.odb OWN_VARIANT=$(G8533_VARIANT) || status=1; \
 	signoff run $(G8533_ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/g8533_eco1 || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(G8533_ECO1_RESULTS) OWN_VIEWS=$(VIEWS) \
+	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(G8533_ECO1_RESULTS) OWN_VIEWS=$(VIEWS_2_1) \
 	  OWN_DESIGN=$(G8533_ECO1)/design.json OWN_OUT=_g8533_eco1 OWN_UNCHAINED='$(G8533_ECO1_UNCHAINED)' \
 	  OWN_PERIOD=$(G8533_PERIOD) OWN_PINS=$(G8533_RESULTS)/9_final.odb OWN_VARIANT=$(G8533_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory g8533-eco1-spare-check || status=1; \

@@ -15,7 +15,8 @@ reviewer who got only the requirements, the grade's limits and the plan (rows G1
 and the review of release 1.1's records gave rows V1 to V3. Release 2.1's metal-only plan
 (the floorplan page's "Release 2.1", with the spare plan and the interface page's registers)
 went to a reviewer who got only the requirements, the grade's limits and that plan (rows E1
-to E7).
+to E7). Five faults seen at the ports of release 2.1's RTL, four of them also on release
+1.0's, gave rows P1 to P5, which release 2.2 repairs in a new layout.
 
 .. list-table::
    :header-rows: 1
@@ -415,3 +416,46 @@ to E7).
        that fix, or NAND2 and NOR2 pairs; release 2.1 needed a second group for the same
        reason.
      - Floorplan page; release 2.1's spare page (what is left).
+   * - P1
+     - A ``div_sync`` pulse that comes after the first of staggered reset releases is ignored,
+       because the window closed about one edge after the first pin was seen released, and
+       the block stays in reset until the next block reset that carries a pulse.
+     - high
+     - The pulse is taken from the edge at which all three resets are first seen low until
+       one edge after none is seen low. Every domain is held by the settle count until the
+       pulse comes, so no running clock edge moves (interface page, Clocks).
+     - ``+test=divwindow`` (release 2.2's bench).
+   * - P2
+     - A cabinet stream that ends inside the E8 flag or translation size gets ERROR 6 and
+       ``DONE`` but no output packet, because the parser went to its END command before
+       sending START, so the core side never opened the packet.
+     - high
+     - A stream that ends in the E8 header still sends START, then END with code 6, so the
+       packet is closed by a null ``tlast`` beat.
+     - ``+test=e8short``.
+   * - P3
+     - ``REBUILD_CYCLES`` reads 0 after a reset of one domain alone, because the register
+       copied the rebuild unit's count, which the reset clears, whenever the decode side was
+       not held.
+     - medium
+     - The register copies only a finished rebuild's count, so it holds the last rebuild's
+       figure until a later rebuild ends.
+     - ``+test=rebuildkeep``.
+   * - P4
+     - ``DRAIN_WORDS`` loses the words discarded before a reset of one domain during a drain,
+       because the count was cleared by the reset and again when the drain started anew.
+     - medium
+     - The drain count starts at the job's START and is cleared by nothing else, so a drain
+       that a reset interrupts counts every word.
+     - ``+test=drainkeep``.
+   * - P5
+     - ``rst_dec_n`` alone could split an AXI4-Lite handshake: the mask that it cleared
+       asynchronously reached the slave's flops before an edge and the SoC's master after it,
+       so a write was lost or a read answered twice.
+     - high
+     - The AXI4-Lite mask comes from a two-flop synchronizer of ``rst_dec_n`` on
+       ``clk_dec_free``, so it changes only just after ``clk_dec`` edges. rst_dec_n resets
+       nothing behind these ports. The stream ports keep their asynchronous masks, since
+       their own reset also resets the unit behind them and the peer.
+     - ``scripts/axil_reset_timing.sh``, a timed simulation of the synthesised generic
+       netlist with the master sampling through 600 ps (``make axil-reset-timing``).

@@ -108,6 +108,11 @@ a waiting AXI4-Lite request is then taken 22 cycles and a waiting ``s_axis`` wor
 after the release. What a reset of one domain alone does to a
 job in flight is on the interface page.
 
+The stream masks assert with their pins, so the NoC port must let ``rst_core_n`` assert
+its own reset asynchronously too. A NoC port that samples the pin on its clock can take the
+last beat of a packet that the block, masked 300 ps before the edge, counts as dropped, and
+the block then reports the job as aborted while the NoC holds the whole packet.
+
 Port budgets
 ------------
 

@@ -56,3 +56,33 @@ g8533-2-2-picture:
 
 g8533-2-2-bench: $(G8533_2_2)/design.json
 	signoff run $(G8533_2_2_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/g8533_2_2_bench
+
+# The page of spare cells in doc/, from release 2.2's final DEF: where the layout placed them.
+# make signoff writes it again and fails if the committed page differs.
+G8533_2_2_SPARE_PAGE = $(PYTHON) scripts/spare_table.py $(G8533_2_2_RESULTS)/9_final.def --groups 45 --placed 2.2 \
+  --source "release 2.2's final DEF ($(G8533_2_2_RESULTS)/9_final.def)"
+.PHONY: g8533-2-2-spare-page g8533-2-2-spare-check
+g8533-2-2-spare-page:
+	$(G8533_2_2_SPARE_PAGE) > doc/spare_cells.rst.new
+	mv doc/spare_cells.rst.new doc/spare_cells.rst
+
+g8533-2-2-spare-check:
+	@mkdir -p $(G8533_2_2)
+	$(G8533_2_2_SPARE_PAGE) > $(G8533_2_2)/spare_cells.rst
+	@if cmp -s $(G8533_2_2)/spare_cells.rst doc/spare_cells.rst; then echo "SPARE PAGE PASS"; \
+	  else diff doc/spare_cells.rst $(G8533_2_2)/spare_cells.rst | head -20; echo "SPARE PAGE FAIL: doc/spare_cells.rst is not the final DEF's"; exit 1; fi
+
+# Bench with coverage and mutants, and the four-state reset check, on release 2.2's RTL
+.PHONY: g8533-2-2-mutants g8533-2-2-reset-check
+g8533-2-2-mutants: $(G8533_2_2)/design.json
+	signoff run $(G8533_2_2_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/g8533_2_2_mutants
+
+g8533-2-2-reset-check: $(G8533_2_2)/design.json
+	RESET_DESIGN=$(G8533_2_2)/design.json scripts/reset_check.sh
+
+# AXI4-Lite handshakes across rst_dec_n in a timed simulation of the generic netlist,
+# release 2.2's sources unless told otherwise
+AXIL_TIMING_DESIGN ?= build/g8533_2_2/design.json
+.PHONY: axil-reset-timing
+axil-reset-timing: g8533-2-2-src
+	scripts/axil_reset_timing.sh $(AXIL_TIMING_DESIGN)
