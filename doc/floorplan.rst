@@ -726,3 +726,19 @@ In run 22 the view read, at the data pins of the change's endpoints, setup slack
 the first two. Hold at FF reads 59.7 ps at ``irq`` (40.3 ps), 37.7 ps at
 ``s_axil_rdata[3]`` (37.6 ps) and 32.0 ps at the new flop. The block's worst setup and hold
 at every corner in func are release 2.0's to the last digit.
+
+Release 2.2
+-----------
+
+Release 2.2 changes the RTL in five places (interface page, revision 2.2), which touch the
+clock generator, the block parser, the bit reader and the register block. The changes add
+and remove logic across four units, so they are laid out again rather than made in metal.
+The layout is release 2.0's: the variant ``g8533_2_2`` (``flow/grade_8533_2_2.mk``) runs the
+grade's settings and stages (``GRADE=8533``) on release 2.2's RTL, in release 1.0's outline
+and pins, with the 45 spare groups placed afresh. Release 2.1's ECO stage and its files stay
+in the tree for that release and are not part of this build.
+
+The one new path class is the AXI4-Lite mask. Its first flop (``u_sync_dec_port``) samples
+``rst_dec_n`` on ``clk_dec_free``, and the reset pins keep their bound of one core period
+from the pin. The second flop drives the five handshake outputs as the old mask did, so the
+output budgets are unchanged.

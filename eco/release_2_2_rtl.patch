@@ -109,22 +109,23 @@
    );
  
    lzxd_reset_sync u_port_in (
-@@ -171,13 +178,26 @@
+@@ -171,13 +178,27 @@
    assign sync_seen = sync_delay[2];
    assign in_block = block_seen || block_seen_q;
  
 +  // Window for the pulse of a block reset: from the edge at which all three
 +  // resets are first seen low until the edge after the one at which none is
 +  // seen low any more, so that a pulse before the last of staggered releases
-+  // still counts. Until the pulse comes, !settled holds every domain, so no
-+  // running clock edge moves.
++  // still counts. After the first release a pulse is taken only while the
++  // domains are still held for alignment, so it never moves a running clock
++  // edge or resets a domain whose pin is released.
 +  assign any_seen = core_seen || dec_seen || in_seen;
 +
 +  always_ff @(posedge clk_core_free) begin
 +    block_open <= block_seen || (block_open && any_seen);
 +  end
 +
-+  assign sync_window = block_seen || block_open;
++  assign sync_window = in_block || (block_open && !settled);
 +
    // Phase counter
    // The counter has no reset on purpose: div_sync is its only load, so that a
@@ -138,7 +139,7 @@
    assign phase_next = sync_load ? 2'd3 : phase + 2'd1;
  
    always_ff @(posedge clk_core_free) begin
-@@ -192,8 +212,8 @@
+@@ -192,8 +213,8 @@
  
    // Aligned flag
    // Cleared only at the edge where the block reset is first seen, so that a
