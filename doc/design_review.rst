@@ -422,9 +422,11 @@ to E7). Five faults seen at the ports of release 2.1's RTL, four of them also on
        the block stays in reset until the next block reset that carries a pulse.
      - high
      - The pulse is taken from the edge at which all three resets are first seen low until
-       one edge after none is seen low. Every domain is held by the settle count until the
-       pulse comes, so no running clock edge moves (interface page, Clocks).
-     - ``+test=divwindow`` (release 2.2's bench).
+       one edge after none is seen low, after the first release only while every domain is
+       still held for alignment. Every domain is held by the settle count until the pulse
+       comes, so no running clock edge moves (interface page, Clocks). A first version
+       without the last condition let a second pulse move a released domain's clock.
+     - ``+test=divwindow`` and ``+test=divsecond`` (release 2.2's bench).
    * - P2
      - A cabinet stream that ends inside the E8 flag or translation size gets ERROR 6 and
        ``DONE`` but no output packet, because the parser went to its END command before

@@ -69,7 +69,8 @@ clock edge away from the fabric's. The clock controller drives ``div_sync`` high
 
 The pulse belongs to a block reset (all three reset pins low). It may come at any edge from
 the one at which the block first sees all three low until the release of the last one, so
-the controller can send it after one or two of the resets have been released. The block
+the controller can send it after one or two of the resets have been released. A second
+pulse after a released domain has started to run is treated as one outside the window. The block
 delays it by three edges to line it up with its reset synchronizers, and then holds every
 domain in reset for 15 more ``clk_core`` cycles, however early the pins were released. Two
 rules follow for the clock controller:

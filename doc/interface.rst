@@ -181,7 +181,10 @@ step with the fabric. For example, if ``div_sync`` is sampled high at edge 100, 
 
 ``div_sync`` is taken from the edge at which all three resets are first seen low until the
 release of the last of them, so the pulse of a block reset may follow the release of one or
-two resets. A ``div_sync`` outside that window that agrees with the counter changes nothing.
+two resets. After the first release a pulse is taken only while every domain is still held
+for alignment, that is before the 15 settle cycles after an earlier pulse of the same block
+reset have run out, so a second pulse never moves the clock of a released domain. A
+``div_sync`` outside that window that agrees with the counter changes nothing.
 One that disagrees is ignored, because moving an edge then would shorten a divided clock's
 cycle.
 It sets ``STATUS.SYNC_MISMATCH`` at the first ``clk_dec`` edge that is at least four

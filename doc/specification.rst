@@ -377,7 +377,8 @@ domain. Every flop outside these
 synchronizers has a synchronous reset or none, so every one of them can take a scan flop.
 
 The aligned flag is cleared at the clk_core edge at which the block reset is first seen. A
-``div_sync`` from that edge until the last of the three resets is seen released sets it, and
+``div_sync`` from that edge until the last of the three resets is seen released sets it (after
+the first release, only while the domains are still held for alignment), and
 while it is clear, and for 15 clk_core cycles after each pulse, every domain's job reset is
 held. A pulse after the first of staggered releases therefore moves no running clock edge. The interface page gives what each reset
 does and the minimum length of 32 clk_core cycles, which covers the synchronizer (3 cycles),

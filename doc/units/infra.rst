@@ -68,7 +68,9 @@ at the one before, and a flop (``block_open``) keeps it open while any of the th
 still seen asserted and for one edge after. Because the delay matches the
 synchronizer, a pulse at any edge from the first that samples all three pins low
 through the last edge that samples the last pin low is taken, so a pulse after the
-first of staggered releases still counts. The extra flop gives one cycle of margin
+first of staggered releases still counts. Once block_seen has fallen, the pulse is
+taken only while ``settled`` is low, so a second pulse after the settle time neither
+moves a running clock nor restarts the hold of a released domain. The extra flop gives one cycle of margin
 for a synchronizer that resolves late, and in simulation it also admits a pulse one
 edge before the first low edge. Outside the window the pulse changes nothing. When it disagrees with the counter while the
 domains run, the clock generator raises ``sync_mismatch`` for two core cycles and the
