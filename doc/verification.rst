@@ -469,6 +469,88 @@ checked exactly only at enable writes and W1C writes. The full sign-off of relea
 netlist against the patched RTL (equiv and rtl), where the spare flop ``spare_3_0`` was
 matched to the RTL's ``irq_enable_abort``.
 
+Release 2.2 bench
+-----------------
+
+Release 2.2 repairs five faults at the ports (design review rows P1 to P5). The bench is
+release 2.1's with ``eco/release_2_2_bench.patch`` applied after it, on the RTL in the copy
+under ``build/g8533_2_2/`` (``make g8533-2-2-bench``, configuration
+``signoff/lzxd_8533_2_2.toml``). The new tasks run in the streams simulation
+(``+test=streams,divwindow,divsecond,e8short,rebuildkeep,drainkeep +seed=11``), which keeps
+the bench at the sign-off's twelve runs:
+
+- ``divwindow``: a block reset of 32 cycles without ``div_sync``, then the pins released one
+  at a time, each pin first in turn. The pulse comes at a fabric phase-0 edge 0 to 8
+  ``clk_core`` edges after the first pin is seen high (27 cases), in half of them after the
+  second pin too. An AXI4-Lite read and an ``s_axis`` word offered in the first cycle must
+  both be taken within 400 cycles, the registers must read their reset values and an
+  ``img_small`` job must run, with the alignment checks on throughout.
+- ``divsecond``: a second pulse in the same block reset. After a block reset with an
+  agreeing pulse, ``rst_in_n`` is released alone and ``cab_mixed`` is posted, and once 8 to 31
+  words are in the buffer a second pulse comes at each fabric phase while the other two pins
+  are low. ``STATUS`` must then read 0 for phase 0 and exactly ``SYNC_MISMATCH`` for the
+  others, and the job must run correctly. In the other part the fabric's clocks move by 1 to
+  3 cycles after a pulse at the reset's last edge, and a second pulse at the new phase 5 to
+  11 edges after the first, before the settle time ends, must be taken.
+- ``e8short``: one-word cabinet streams that end inside the E8 translation size (bytes
+  ``00 80`` with ``tkeep`` 0x03, and 3- and 4-byte words cut one bit short). Each must give
+  ERROR 6, exactly one null ``tlast`` beat and ``IN_WORDS`` 1, with ``DONE`` and ``irq``
+  low while the NoC holds the beat, and a correct ``img_small`` job after it. A stream
+  cannot end inside the E8 flag itself, since a short word is padded to whole 16-bit units,
+  so the parser's short-input path in that state is not reachable.
+- ``rebuildkeep``: a job of uncompressed blocks after power-up reads ``REBUILD_CYCLES`` 0,
+  and after a verbatim job it reads 578 through each reset alone (40 cycles, idle) and a
+  following job without a rebuild, and through each reset alone aborting a verbatim job in
+  its table rebuild (near cycle 330 of 578).
+- ``drainkeep``: ``cab_uncompressed`` (175 words) cut to 200 bytes, with the fabric holding
+  back the last 40 words so that the drain waits. ``rst_dec_n`` or ``rst_core_n`` alone
+  during the drain must leave ERROR 0 and no ``ABORT``, and ``rst_core_n`` while the NoC
+  holds a finished job's packet must abort it (ERROR 7). In all three ``IN_WORDS +
+  DRAIN_WORDS`` must equal 175.
+
+The AXI4-Lite mask now follows ``rst_dec_n`` through a synchronizer on ``clk_dec``, so the
+base bench's check that no AXI4-Lite handshake output is high while ``rst_dec_n`` is low
+holds from the fourth ``clk_core`` edge at which the pin is sampled low, which covers two of
+the block's ``clk_dec`` edges whatever its phase against the fabric's. On release 2.2's RTL
+the base check failed in five runs at the first edges of the reset, as it must.
+
+Each task failed on release 2.1's RTL, and each repair reverted alone made only its own task
+fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - First check that failed
+   * - Release 2.1
+     - ``div_sync 0 edges after rst_in_n rose first: within 400 clk_core cycles 0 AXI4-Lite
+       reads and 0 s_axis words taken``
+   * - Div_sync window reverted
+     - The same line
+   * - E8 header repair reverted
+     - ``E8 size cut after 15 bits: irq before the packet was closed``
+   * - ``REBUILD_CYCLES`` repair reverted
+     - ``REBUILD_CYCLES after rst_core_n alone: register 20 expected 00000242, seen 00000000``
+   * - Drain count repair reverted
+     - ``rst_dec_n during a drain: IN_WORDS 30 + DRAIN_WORDS 40, fewer than the 175 words of
+       the stream``
+
+The first version of release 2.2's window, without the limit to the settle time, failed
+``divsecond``: an agreeing second pulse emptied the input buffer of the running domain
+(``null m_axis beat in a packet that is not cut short``) and a disagreeing one moved its
+clock (``s_axis_tready changed after a clk_core edge of fabric phase 1, not at clk_in``).
+Release 2.1's window fails its second part (``AXI4-Lite outputs changed after a clk_core
+edge of fabric phase 1, not at clk_dec``). Neither part puts the pulse at the edge where the
+window closes, and the first part always releases ``rst_in_n`` first.
+
+On release 2.2's RTL the tasks of the first four rows passed on seeds 1 to 40 and
+``divsecond`` on seeds 1 to 13. The seed-11 run now ends at 238 us of simulated time (168 us
+before) and takes about 1 s more.
+The exact sum of ``IN_WORDS`` and ``DRAIN_WORDS`` is checked only in ``drainkeep``, and the
+aborts in a table rebuild depend on the rebuild's timing, so a later change of that timing
+could leave them passing without reaching the case.
+
 Four-state reset check
 ----------------------
 
@@ -497,9 +579,8 @@ The bench settles these points as follows.
 
 - ``BUSY`` is not required to fall at the same time as ``DONE`` rises. The RTL has kept
   it high for one register read after a ``rst_core_n`` abort, and the bench waits for it.
-- ``IN_WORDS + DRAIN_WORDS`` is held only to at least the stream's word count, since the
-  pages do not say whether a word that the job took and the drain then discarded counts
-  in both.
+- ``IN_WORDS + DRAIN_WORDS`` is held only to at least the stream's word count in the
+  tests of release 1.0's bench. Release 2.2's ``drainkeep`` holds it to the count exactly.
 - "A read and a write that complete at the same edge" is taken as the AR handshake at the
   edge of the later of the AW and W handshakes. Other orders accept the old or the new
   value.
@@ -938,6 +1019,52 @@ outside them), SLVT share 10.4%, clock report (insertion 320.6, 291.5 and 307.9 
 skew 55.2 ps, crossings 40.1 ps), idle power at 1066.7 MHz 5.8% (1.040 of 17.923 mW), reset
 check, abstract check (345 signal pins equal to release 2.0's), Liberty ports at SS and FF,
 floorplan check and the spare page (``runs/run22_eco.rst``).
+
+Timed AXI4-Lite reset check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fall of ``rst_dec_n`` just before a ``clk_dec`` edge can reach the slave's flops before the
+edge and the SoC's master after it, through the master's outside path. A zero-delay
+simulation cannot show that, so ``scripts/axil_reset_timing.sh`` (``make
+axil-reset-timing``) synthesises the RTL of a design description with Yosys to a generic
+netlist (``tests/timed/axil_reset_timing.tcl``, macros and clock wrapper cells as black
+boxes) and simulates it in Icarus Verilog with ``tests/timed/axil_reset_timing_tb.sv``. The
+master drives and samples the AXI4-Lite ports through 600 ps of transport delay each way,
+inside the 1.0 ns output budget, and is reset only with the block. Each case starts from a
+block reset. Just before each ``clk_dec`` edge the testbench compares the master's view of
+each handshake with the block's.
+
+The cases are a reference run of each channel without a reset, the write of 0x200 to
+``OUT_SIZE`` with the fall 300 ps before the edge that takes AW (held 40 ns, then W and B),
+the read of ``ID`` with the fall 300 ps before the edge that takes R followed by a read of
+``OUT_SIZE``, and for each of AW, W, B, AR and R a sweep of the fall from 40 to 2,240 ps
+before the taking edge in 50 ps steps: 232 cases. Every take must be seen by both sides,
+every response must answer one request with the right data, no wait may last 300
+``clk_dec`` cycles, the transfer counts must match and the registers must read back. The
+script fails on a missing tool, an unreadable description, a synthesis or build error, a
+simulation that does not finish in 900 s, or any failed case.
+
+On release 2.1's RTL 70 of the 232 cases failed (the AW, W, B and AR sweeps for falls from
+40 to 590 ps before the edge, the R sweep for those and for falls that land within 600 ps of
+the AR edge a period earlier)::
+
+   AXIL_TIMING FAIL write of OUT_SIZE, fall 300 ps before AW: AW taken by the master but not by the block at 1142.344 ns
+   AXIL_TIMING FAIL read of ID, fall 300 ps before R: R taken by the master but not by the block at 1957.969 ns
+   AXIL RESET TIMING FAIL: build/g8533_2_2/design.json, 232 cases, 70 failed, 301 failures
+
+On release 2.2's RTL every case passed (``AXIL RESET TIMING PASS: 232 cases, 0 failed``),
+with 34 s of synthesis, 32 s of compilation and 54 s of simulation. The netlist has no
+delays of its own, so clock insertion delay, the block's output delay and synchronizer
+metastability are not modelled, only one outside path length is used, ``bready`` and
+``rready`` stay high and one transaction is outstanding at a time.
+
+The stream ports keep masks that assert with their pins, because their own reset also
+resets the unit behind them. In a scratch probe of the same kind (not part of the check) a
+NoC port that samples the block through 350 ps and sees ``rst_core_n`` later than the block
+took the last beat of a packet that the block then reported as dropped (``STATUS`` 0x70C).
+The integration notes therefore ask the NoC port to assert its own reset asynchronously
+with the pin. On ``s_axis`` a word lost the same way does no harm, since the fabric drops the
+rest of the packet and the block aborts the job.
 
 Sign-off verdicts
 ~~~~~~~~~~~~~~~~~

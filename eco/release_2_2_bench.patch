@@ -45,7 +45,7 @@
      previous_tvalid <= m_axis_tvalid;
      previous_tready <= m_axis_tready;
      previous_tdata <= m_axis_tdata;
-@@ -2635,6 +2644,346 @@
+@@ -2635,6 +2644,457 @@
      expect_reset_values("after the block reset");
    endtask
  
@@ -190,6 +190,117 @@
 +        start_job(short_case, 0);
 +        finish_job(short_case, sequence_number, 0, 0, {"img_small after ", what});
 +      end
++    end
++  endtask
++
++  // A second div_sync after the first release
++
++  // Block reset with div_sync at fabric phase 0, then rst_in_n alone released. An early
++  // pulse has settled by the release. A late one comes at the last reset edge, so the
++  // domains are still held for alignment after the release.
++  task automatic release_input_first(input bit late_pulse);
++    step_to_phase(random_below(RANDOM_TEST, 4));
++    align_on = 0;
++    rst_core_n = 0;
++    rst_dec_n = 0;
++    rst_in_n = 0;
++    cut_by_reset(1, 1);
++    forget_axil_requests();
++    job_armed = 0;
++    if (late_pulse) begin
++      wait_cycles(RESET_CYCLES);
++      pulse_div_sync(0);
++    end else begin
++      wait_cycles(4);
++      pulse_div_sync(0);
++      wait_cycles(RESET_CYCLES);
++    end
++    rst_in_n = 1;
++  endtask
++
++  function automatic void release_core_side(input bit dec_first);
++    if (dec_first) rst_dec_n = 1;
++    else rst_core_n = 1;
++  endfunction
++
++  // The stream runs into the input buffer while rst_core_n and rst_dec_n are low, and a
++  // pulse at the given fabric phase comes after the settle time. It must change nothing
++  // but STATUS.SYNC_MISMATCH, which it sets when it disagrees.
++  task automatic second_pulse_settled(input int id, input int phase);
++    string what;
++    int sequence_number;
++    bit dec_first;
++    logic [31:0] wanted;
++    what = $sformatf("div_sync at fabric phase %0d with rst_in_n alone released", phase);
++    release_input_first(0);
++    align_on = 1;
++    sequence_number = post_packet(id);
++    wait_words_in(sequence_number, 8 + random_below(RANDOM_TEST, 24), what);
++    pulse_div_sync(phase);
++    wait_cycles(100 + random_below(RANDOM_TEST, 200));
++
++    dec_first = random_below(RANDOM_TEST, 2);
++    release_core_side(dec_first);
++    wait_cycles(random_below(RANDOM_TEST, 8));
++    release_core_side(!dec_first);
++    wanted = phase == 0 ? 32'h0 : 32'h1 << SYNC_MISMATCH;
++    wait_not_draining(what);
++    expect_register(REG_STATUS, wanted, what);
++    if (phase != 0) clear_status(wanted, what);
++
++    enable_interrupt();
++    start_job(id, 0);
++    finish_job(id, sequence_number, 0, 0, {case_name[id], " after ", what});
++  endtask
++
++  // The fabric's clocks move by slip clk_core cycles just after the block's pulse, and the
++  // second pulse comes delay edges after it, at the fabric's new phase 0, while the domains
++  // are still held. The block must come out aligned to the second pulse.
++  task automatic second_pulse_held(input int id, input int slip, input int delay);
++    string what;
++    int sequence_number;
++    bit dec_first;
++    what = $sformatf("fabric moved by %0d, div_sync again %0d edges after the block's", slip, delay);
++    release_input_first(1);
++    fabric_slip = slip;
++    wait_cycles(delay - 1);
++    div_sync = 1;
++    core_step();
++    div_sync = 0;
++    if (fabric_phase != 0) fail($sformatf("%s: second div_sync sampled at fabric phase %0d", what, fabric_phase));
++    align_on = 1;
++
++    wait_cycles(random_below(RANDOM_TEST, 4));
++    dec_first = random_below(RANDOM_TEST, 2);
++    release_core_side(dec_first);
++    wait_cycles(random_below(RANDOM_TEST, 4));
++    release_core_side(!dec_first);
++    first_access(id, what, sequence_number);
++    expect_reset_values(what);
++    enable_interrupt();
++    start_job(id, 0);
++    finish_job(id, sequence_number, 0, 0, {case_name[id], " after ", what});
++  endtask
++
++  task automatic test_divsecond();
++    int long_case;
++    int short_case;
++    need("cab_mixed");
++    need("img_small");
++    long_case = case_id("cab_mixed");
++    short_case = case_id("img_small");
++    power_up(SYNC_MIDDLE, random_below(RANDOM_TEST, 4));
++    ready_mode = READY_MIXED;
++    feed_gap_percent = 15;
++
++    for (int phase = 0; phase < 4; phase++) second_pulse_settled(long_case, phase);
++
++    // A pulse sampled one edge or more after the block's acts once the block reset is seen to
++    // end, and one sampled up to 15 edges after it acts before the settle time ends. Delays
++    // of 5 to 11 edges sit well inside both limits.
++    for (int slip = 1; slip < 4; slip++) begin
++      second_pulse_held(short_case, slip, 8 - slip);
++      second_pulse_held(short_case, slip, 12 - slip);
 +    end
 +  endtask
 +
@@ -392,11 +503,12 @@
    task automatic run_test(input string name);
      if (name == "cabinet") test_cabinet();
      else if (name == "image") test_image();
-@@ -2647,6 +2996,10 @@
+@@ -2647,6 +3107,11 @@
      else if (name == "streams") test_streams();
      else if (name == "irqsync") test_irqsync();
      else if (name == "irqabort") test_irqabort();
 +    else if (name == "divwindow") test_divwindow();
++    else if (name == "divsecond") test_divsecond();
 +    else if (name == "e8short") test_e8short();
 +    else if (name == "rebuildkeep") test_rebuildkeep();
 +    else if (name == "drainkeep") test_drainkeep();
