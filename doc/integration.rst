@@ -318,8 +318,8 @@ and kept out of the scan chains (the floorplan page gives the mix and its reason
 names are ``spare_G_I`` (group G, cell I), their tie cells ``tie_spare_G_lo`` and
 ``tie_spare_G_hi``, and the tie nets ``tie_spare_G_lo_net`` and ``tie_spare_G_hi_net``. A fix that uses a spare flop connects its clock pin to a nearby leaf
 of the right tree whose registers have hold to spare, and times the added load. The page "Spare cells"
-(``doc/spare_cells.rst``, written from release 2.1's final DEF, see below) lists
-every group's place.
+of each release lists every group's place (release 2.2's is ``doc/spare_cells.rst``, see
+below).
 
 Release 2.1
 -----------
@@ -339,10 +339,29 @@ unchanged; its two stuck-at faults are reached only functionally, by writing and
 ``IRQ_ENABLE``. Its clock pin is on ``clkdelay_49_net``, the leaf of the ``clk_dec`` free tree
 that clocks the other ``IRQ_ENABLE`` bits.
 
-The spare page (``doc/spare_cells.rst``, written by ``make g8533-eco1-spare-page`` from release
-2.1's final DEF) lists the spares that release 2.1 uses, the nets that they drive and what is
-left of each master. Timing, power and the Liberty views of release 2.1 come from its own
-views (``make views``); release 2.0's stay in ``build/views_2_0`` (``make views-2.0``).
+Release 2.1's spare page lists the spares that it uses, the nets that they drive and what is
+left of each master (``make g8533-eco1-spare-page`` writes it from release 2.1's final DEF).
+Timing, power and the Liberty views of release 2.1 come from its own views (``make
+views-2.1``).
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's function with five repairs at the ports (revision 2.2 of the
+interface page): ``div_sync`` is taken until the last reset is released, a stream that ends
+in its E8 header gets its packet, ``REBUILD_CYCLES`` and ``DRAIN_WORDS`` survive a reset of
+one domain, and the AXI4-Lite mask follows ``rst_dec_n`` through a synchronizer on
+``clk_dec``. The repairs touch four units, so release 2.2 is laid out again with release
+2.0's flow and settings. Its die, core, pins and pin order are release 1.0's, checked by the
+sign-off's frozen check and by the abstract check, so the SoC's floorplan and pin planning
+need no change. Everything inside is new: placement, clock tree, routing, timing, scan
+chains and the places of the 45 spare groups. Its views (``make views``, ``build/views``)
+replace those of every earlier release, and a test program must be written for its chains.
+Every flop outside the synchronizers and the spares is in a chain, the ``IRQ_ENABLE`` bits
+included.
+
+The page "Spare cells" (``doc/spare_cells.rst``, written by ``make g8533-2-2-spare-page``
+from release 2.2's final DEF) lists every group's place.
 
 Supply
 ------
@@ -417,10 +436,10 @@ the LEF itself.
 Views
 -----
 
-``make views`` runs the flow to GDS and the two Liberty views of release 2.1, and copies the
-hand-off views into ``build/views``. ``make views-2.0``, ``make views-1.1`` and ``make
-views-1.0`` copy those of the older releases into ``build/views_2_0``, ``build/views_1_1``
-and ``build/views_1_0``.
+``make views`` runs the flow to GDS and the two Liberty views of release 2.2, and copies the
+hand-off views into ``build/views``. ``make views-2.1``, ``make views-2.0``, ``make
+views-1.1`` and ``make views-1.0`` copy those of the older releases into
+``build/views_2_1``, ``build/views_2_0``, ``build/views_1_1`` and ``build/views_1_0``.
 
 .. list-table::
    :header-rows: 1

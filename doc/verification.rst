@@ -1070,11 +1070,10 @@ Sign-off verdicts
 ~~~~~~~~~~~~~~~~~
 
 The sign-off command exits 0 when its verdict is ``SIGNOFF OPEN`` (every miss on the pending
-list) or ``SIGNOFF PARTIAL``, so neither ``make signoff`` nor ``make signoff-1.1`` takes its
-exit status as the verdict. After the sign-off runs and our own checks,
-``scripts/signoff_verdict.py`` reads ``verdict`` from each report, release 2.0's
-``build/signoff/g8533/report.json`` or releases 1.0 and 1.1's ``build/signoff/full`` and
-``build/signoff/eco1``, and fails unless every one is ``PASS``. A missing or
+list) or ``SIGNOFF PARTIAL``, so no sign-off target of the Makefile takes its exit status
+as the verdict. After the sign-off runs and our own checks, ``scripts/signoff_verdict.py``
+reads ``verdict`` from each report, release 2.2's ``build/signoff/g8533_2_2/report.json``
+for ``make signoff``, and fails unless every one is ``PASS``. A missing or
 unreadable report, or one without a verdict, fails as well.
 
 The script was seen to fail on bad inputs, in the build folder of runs 9 and 10: it passed

@@ -6,39 +6,40 @@ code word per decode cycle (half the core clock), copies up to 16 bytes per core
 through a 32 KB history, reverses the E8 call translation and sends the result on a 128-bit
 AXI4-Stream. It is implemented flat in ASAP7 as one level, `lzxd`, with twelve SRAM macros,
 in two grades with the same outline and pins: 1.0 GHz (releases 1.0 and 1.1) and 1066.7 MHz
-for the SoC's LPDDR5X-8533 memory grade (releases 2.0 and 2.1).
+for the SoC's LPDDR5X-8533 memory grade (releases 2.0, 2.1 and 2.2). Release 2.2 is the
+current one: it repairs five faults at the ports that every earlier release has (design
+review rows P1 to P5) and is laid out again for the grade.
 
-![Final layout of release 2.1 (run 22), drawn from its GDS: history banks along the south edge, table macros north-west, input buffer west, NoC port east, pins marked by port group](runs/run22_eco.png)
+![Final layout of release 2.2 (run 26), drawn from its GDS: history banks along the south edge, table macros north-west, input buffer west, NoC port east, pins marked by port group](runs/run26_route.png)
 
 ## Targets against results
 
 One column a grade, each with its newest release. Release 1.0 differs from release 1.1 only
-where the cell says so. Release 2.1 is a metal-only change of release 2.0 (run 19, rebuilt
-byte for byte by run 21), and every figure below that the change could move reads the same
-on both, except where the cell says so.
+where the cell says so. Releases 2.0 and 2.1 keep their figures in their run records (runs 19
+and 22).
 
-| Target | Specification | 1.0 GHz: release 1.1 (run 14) | LPDDR5X-8533: release 2.1 (run 22) |
+| Target | Specification | 1.0 GHz: release 1.1 (run 14) | LPDDR5X-8533: release 2.2 (run 26) |
 |---|---|---|---|
-| Main clock at SS, setup with 5% OCV | 1.0 GHz (1066.7 MHz for the grade) | WNS +6.1 ps (1.0: +6.1) | WNS +6.7 ps |
+| Main clock at SS, setup with 5% OCV | 1.0 GHz (1066.7 MHz for the grade) | WNS +6.1 ps (1.0: +6.1) | WNS @@WNS@@ |
 | Divided clocks | half and a quarter of the main clock | no setup miss | no setup miss |
-| Hold at SS, TT and FF, both modes | no violation; +5 ps for the SoC from release 1.1 on | +7.0 ps (FF), +10.8 (TT), +17.0 (SS) (1.0: +1.5 at FF, not a goal) | +5.5 ps (FF), +15.6 (TT), +9.5 (SS) |
-| Insertion delay at SS | 350 ps clk_core, 420 ps divided | 305.1 / 294.5 / 283.5 ps | 320.6 / 291.5 / 307.9 ps |
-| Skew within a domain, at crossing flops | 80 ps or less | 43.1 ps, 41.0 ps (SS) | 55.2 ps, 40.1 ps (SS) |
-| Clock slew | 60 ps at TT | 37.1 ps | 34.3 ps |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over | 0 pins over |
-| Idle power | 15% of full load or less | 5.7% | 5.8% (1.040 of 17.923 mW; page "Release 2.1: clock latency, skew and idle power") |
-| Power on the workload | not specified | 73.91 mW at TT | 78.66 mW at TT (2.0: 78.66) |
-| SLVT share | 35% of cells or less | 9.3% (1.0: 9.4%) | 10.4% |
-| Outline and pins | 40,400 to 40,800 um2, 1.6:1 | 40,601.3 um2, 1.600; release 1.0's | release 1.0's pins (frozen in 2.0 and 2.1) |
-| Routing layers | M1 to M7 | M2 to M7, 0 router violations | M2 to M7; release 2.1 changes only M1 to M5 |
-| Static IR drop | 2.5% or less per rail | 0.91% | 0.74% |
-| DRC and LVS | no class beyond a stock block's | pass | pass |
-| Cells | about 50,000 (bound 100,000) | 61,694 routed (1.0: 61,578) | 63,306 routed, 585 spares and 90 tie cells in; 2.1 adds, removes, moves and resizes none |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass on the patched RTL; 96.1%, 95.6%; 26 of 30, 20 of 20 | pass on release 2.1's RTL; 96.1%, 95.6%; 26 of 30, 20 of 20 |
-| Equivalence | netlist equals the synthesised RTL | pass (patched RTL) | pass (release 2.1's RTL at 937.5 ps) |
-| Four-state reset check | no control output unknown | pass | pass |
-| Scan shift | every chain shifts | 8 chains, 7,475 flops | 8 chains, 7,476 flops (45 spare flops outside, one of them used by 2.1) |
-| Abstract and Liberty views | pins on their sides; arcs within the port budgets | pass; 7 of 7 groups | pass, every pin shape equal to release 2.0's; 7 of 7 groups, SS and FF |
+| Hold at SS, TT and FF, both modes | no violation; +5 ps for the SoC from release 1.1 on | +7.0 ps (FF), +10.8 (TT), +17.0 (SS) (1.0: +1.5 at FF, not a goal) | @@HOLD@@ |
+| Insertion delay at SS | 350 ps clk_core, 420 ps divided | 305.1 / 294.5 / 283.5 ps | @@INS@@ |
+| Skew within a domain, at crossing flops | 80 ps or less | 43.1 ps, 41.0 ps (SS) | @@SKEW@@ |
+| Clock slew | 60 ps at TT | 37.1 ps | @@SLEW@@ |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over | @@ELEC@@ |
+| Idle power | 15% of full load or less | 5.7% | @@IDLE@@ |
+| Power on the workload | not specified | 73.91 mW at TT | @@POWER@@ |
+| SLVT share | 35% of cells or less | 9.3% (1.0: 9.4%) | @@SLVT@@ |
+| Outline and pins | 40,400 to 40,800 um2, 1.6:1 | 40,601.3 um2, 1.600; release 1.0's | release 1.0's pins (frozen) |
+| Routing layers | M1 to M7 | M2 to M7, 0 router violations | @@ROUTE@@ |
+| Static IR drop | 2.5% or less per rail | 0.91% | @@IR@@ |
+| DRC and LVS | no class beyond a stock block's | pass | @@DRC@@ |
+| Cells | about 50,000 (bound 100,000) | 61,694 routed (1.0: 61,578) | @@CELLS@@ |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass on the patched RTL; 96.1%, 95.6%; 26 of 30, 20 of 20 | @@BENCH@@ |
+| Equivalence | netlist equals the synthesised RTL | pass (patched RTL) | @@EQUIV@@ |
+| Four-state reset check | no control output unknown | pass | @@RESET@@ |
+| Scan shift | every chain shifts | 8 chains, 7,475 flops | @@SCAN@@ |
+| Abstract and Liberty views | pins on their sides; arcs within the port budgets | pass; 7 of 7 groups | @@VIEWS@@ |
 | Peak output rate | 16 bytes per core cycle | 16.00 | 16.00 (bench) |
 
 ## Releases
@@ -48,7 +49,8 @@ on both, except where the cell says so.
 | 1.0 | b0a9b8a | RTL frozen at 83a9f55 and the flow of 6850d58; `make views-1.0` | run 9, SIGNOFF PASS; rebuilt byte for byte by runs 12, 15 and 20 |
 | 1.1 | f20e211 | an ECO on release 1.0's database: `IRQ_ENABLE` bit 4 raises `irq` on `STATUS.SYNC_MISMATCH` (interface page, revision 1.1) and 5 ps of hold margin; `make views-1.1` | run 14, SIGNOFF PASS; rebuilt byte for byte by runs 15 and 20 |
 | 2.0 | e7ccccf | release 1.1's RTL with `clk_core` at 937.5 ps (1066.7 MHz), built from its own synthesis in release 1.0's floorplan and pins, with 45 groups of spare cells and 5 ps of hold margin as a goal; `make views-2.0` | run 21, SIGNOFF PASS from an empty build folder, every project script passing; the database is run 19's byte for byte |
-| 2.1 | not yet released | a metal-only ECO on release 2.0's database: `IRQ_ENABLE` bit 3 raises `irq` on `STATUS.ABORT` (revision 2.1), built from seven spare gates and one spare flop with 21 nets routed again on M1 to M5; `make views` | run 22, SIGNOFF PASS on run 21's database with every project script passing; the fresh-clone `make signoff` has not run |
+| 2.1 | dae1f56 (not released) | a metal-only ECO on release 2.0's database: `IRQ_ENABLE` bit 3 raises `irq` on `STATUS.ABORT` (revision 2.1), built from seven spare gates and one spare flop with 21 nets routed again on M1 to M5; `make views-2.1` | run 22, SIGNOFF PASS on run 21's database with every project script passing; its fresh-clone run (run 25) was stopped |
+| 2.2 | @@R22COMMIT@@ | release 2.1's RTL with five repairs at the ports (revision 2.2, design review rows P1 to P5), laid out again with release 2.0's flow and settings in release 1.0's outline and pins; `make views` | @@R22SIGNOFF@@ |
 
 Release 1.0 builds from `rtl/` and the flow stages of `flow/flow.mk`, judged by
 `signoff/lzxd.toml`. Release 1.1's RTL and bench changes are patches in `eco/` that make
@@ -59,9 +61,20 @@ a variable of the constraints (`CORE_PERIOD`) and its own settings, judged by
 `signoff/lzxd_8533.toml`. Release 2.1 applies release 1.1's patches and its own
 (`eco/release_2_1_*.patch`) under `build/g8533_eco1/`, and `flow/grade_8533_eco1.mk` runs
 its one ECO stage (`flow/scripts/spare_eco.tcl`) on release 2.0's final database, judged by
-`signoff/lzxd_8533_eco1.toml`, whose `[frozen]` table holds the base layers, ports, pins,
-pin order, outline and the layers M6 to M9 to release 2.0's. `make signoff` builds and signs
-off releases 2.0 and 2.1; `make signoff-1.1` builds and signs off releases 1.0 and 1.1.
+`signoff/lzxd_8533_eco1.toml`. Release 2.2 applies release 1.1's, 2.1's and its own patches
+(`eco/release_2_2_*.patch`) under `build/g8533_2_2/` and runs release 2.0's stages and
+settings as the variant `g8533_2_2` (`flow/grade_8533_2_2.mk`), judged by
+`signoff/lzxd_8533_2_2.toml`.
+
+`make views` and `make signoff` build and sign off release 2.2 alone, and CI runs only its
+checks. The files of the older releases stay in the tree for their own targets, which are
+not part of that build: `make signoff-2.1` (releases 2.0 and 2.1, the ECO stage of release
+2.1 and its spare page) runs as `make signoff` at commit dae1f56, and `make signoff-1.1`
+(releases 1.0 and 1.1) at commit e824932, where runs 20 and 21 proved them. Since then the
+reset crossing of `rst_dec_n` moved from `signoff/lzxd_common.toml` into
+`signoff/lzxd_reset_dec.toml` for those releases, and the spare page in `doc/`, which
+release 2.1's page check compares, became release 2.2's; neither target was run at the
+current commit.
 
 ## What is closed and what is open
 
@@ -121,7 +134,8 @@ Open:
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macro_models/` holds the behavioural SRAM models |
 | `tb/` | Top-level testbench and the four-state reset check |
 | `model/` | Python reference decoder and the encoder that writes the test streams |
-| `tests/` | Generated test streams (`tests/cases/`), their generator, the model tests and cross-checks, unit benches |
+| `tests/` | Generated test streams (`tests/cases/`), their generator, the model tests and cross-checks, unit benches, the timed AXI4-Lite reset testbench (`tests/timed/`) |
+| `eco/` | RTL and bench patches of releases 1.1, 2.1 and 2.2 over the frozen RTL and bench, and release 1.1's ECO edits |
 | `constraints/` | `func.sdc` and `shift.sdc`, one per mode |
 | `flow/` | ORFS settings and the project's own Tcl stages (floorplan, power grid, scan, placement, clock tree, routing, ECO, final views) |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
@@ -144,21 +158,21 @@ pytest. Only a SIGNOFF PASS from `signoff` counts as signed off. `scripts/setup.
 | `make setup` | Installs the distribution packages |
 | `make model-test` | Model tests and the cross-checks against `cabextract` and `wimlib` |
 | `make cases` | Writes `tests/cases/` again from the encoder and model |
-| `make bench`, `make eco1-bench`, `make g8533-bench`, `make g8533-eco1-bench` | `signoff run --only lock,design,bench` for releases 1.0, 1.1, 2.0 and 2.1 |
-| `make reset-check` | Four-state reset simulation in Icarus |
-| `make g8533-ci` | Release 2.0: synthesis through placement with the CI checks, the early sign-off and the floorplan check (`make flow-ci` does the same for release 1.0) |
-| `make views` | Release 2.1: release 2.0's flow to GDS, the ECO stage and the views, with LEF, Liberty (slow and fast), netlist, SPEF and SDC in `build/views` |
-| `make views-2.0`, `make views-1.1`, `make views-1.0` | The same views of releases 2.0, 1.1 and 1.0 in `build/views_2_0`, `build/views_1_1` and `build/views_1_0` |
-| `make signoff` | Releases 2.0 and 2.1: both flows, `signoff run` in full on `signoff/lzxd_8533.toml` and `signoff/lzxd_8533_eco1.toml`, and the project's own checks on both (scan shift, SLVT share, clock latency and skew, idle power, reset check, abstract check against the reference pins, Liberty port comparison at SS and FF, floorplan check, and for 2.1 the spare page); fails unless both verdicts are SIGNOFF PASS. About 4.5 hours at 8 threads |
-| `make signoff-1.1` | Releases 1.0 and 1.1: release 1.0's flow and the ECO, each signed off and checked in the same way; about 5.5 hours |
+| `make bench`, `make eco1-bench`, `make g8533-bench`, `make g8533-eco1-bench`, `make g8533-2-2-bench` | `signoff run --only lock,design,bench` for releases 1.0, 1.1, 2.0, 2.1 and 2.2 |
+| `make g8533-2-2-mutants` | Release 2.2's bench with coverage and mutants |
+| `make reset-check`, `make g8533-2-2-reset-check` | Four-state reset simulation in Icarus, on release 1.0's and on release 2.2's RTL |
+| `make axil-reset-timing` | Timed simulation of release 2.2's generic netlist with AXI4-Lite handshakes across `rst_dec_n` |
+| `make g8533-2-2-ci` | Release 2.2: synthesis through placement with the CI checks, the early sign-off and the floorplan check |
+| `make views` | Release 2.2: the grade's flow to GDS and the views, with LEF, Liberty (slow and fast), netlist, SPEF and SDC in `build/views` |
+| `make views-2.1`, `make views-2.0`, `make views-1.1`, `make views-1.0` | The views of the older releases in `build/views_2_1`, `build/views_2_0`, `build/views_1_1` and `build/views_1_0` |
+| `make signoff` | Release 2.2: its flow, `signoff run` in full on `signoff/lzxd_8533_2_2.toml`, the project's own checks (scan shift, SLVT share, clock latency and skew, idle power, reset check, abstract check against release 1.0's pins, Liberty port comparison at SS and FF, floorplan check), the timed AXI4-Lite reset check and the spare page; fails unless the verdict is SIGNOFF PASS. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff-2.1`, `make signoff-1.1` | Releases 2.0 and 2.1, and releases 1.0 and 1.1, at the commits given above |
 | `bash .ci/run` | Everything that CI runs; the test command of this repository |
 
-CI runs the model tests, the benches of all four releases (release 1.0's with coverage and
-mutants), the reset check and release 2.0's flow through placement with its checks and the
-early sign-off. Release 2.1 changes no stage before the ECO, so the placement gate of
-release 2.0 serves it too. A fresh clone of commit d77035b with an empty build folder and
-an empty HOME passed it: 9 of 9 steps in 1,355 s on 7 cores (8 to 14), beside a sign-off run
-on the others.
+CI runs the model tests, release 2.2's bench with coverage and mutants, its four-state reset
+check, the timed AXI4-Lite reset check and its flow through placement with the CI checks and
+the early sign-off. A fresh clone of commit 0e55394 with an empty build folder and an empty
+HOME passed it: 7 of 7 steps in 1,633 s on 7 cores (8 to 14), beside run 26.
 
 The build folder `build/` may be a link to a cache folder. Every result is rebuilt from
 committed files.
