@@ -20,26 +20,26 @@ and 22).
 
 | Target | Specification | 1.0 GHz: release 1.1 (run 14) | LPDDR5X-8533: release 2.2 (run 26) |
 |---|---|---|---|
-| Main clock at SS, setup with 5% OCV | 1.0 GHz (1066.7 MHz for the grade) | WNS +6.1 ps (1.0: +6.1) | WNS @@WNS@@ |
+| Main clock at SS, setup with 5% OCV | 1.0 GHz (1066.7 MHz for the grade) | WNS +6.1 ps (1.0: +6.1) | WNS run 26 not finished |
 | Divided clocks | half and a quarter of the main clock | no setup miss | no setup miss |
-| Hold at SS, TT and FF, both modes | no violation; +5 ps for the SoC from release 1.1 on | +7.0 ps (FF), +10.8 (TT), +17.0 (SS) (1.0: +1.5 at FF, not a goal) | @@HOLD@@ |
-| Insertion delay at SS | 350 ps clk_core, 420 ps divided | 305.1 / 294.5 / 283.5 ps | @@INS@@ |
-| Skew within a domain, at crossing flops | 80 ps or less | 43.1 ps, 41.0 ps (SS) | @@SKEW@@ |
-| Clock slew | 60 ps at TT | 37.1 ps | @@SLEW@@ |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over | @@ELEC@@ |
-| Idle power | 15% of full load or less | 5.7% | @@IDLE@@ |
-| Power on the workload | not specified | 73.91 mW at TT | @@POWER@@ |
-| SLVT share | 35% of cells or less | 9.3% (1.0: 9.4%) | @@SLVT@@ |
+| Hold at SS, TT and FF, both modes | no violation; +5 ps for the SoC from release 1.1 on | +7.0 ps (FF), +10.8 (TT), +17.0 (SS) (1.0: +1.5 at FF, not a goal) | run 26 not finished |
+| Insertion delay at SS | 350 ps clk_core, 420 ps divided | 305.1 / 294.5 / 283.5 ps | run 26 not finished |
+| Skew within a domain, at crossing flops | 80 ps or less | 43.1 ps, 41.0 ps (SS) | run 26 not finished |
+| Clock slew | 60 ps at TT | 37.1 ps | run 26 not finished |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over | run 26 not finished |
+| Idle power | 15% of full load or less | 5.7% | run 26 not finished |
+| Power on the workload | not specified | 73.91 mW at TT | run 26 not finished |
+| SLVT share | 35% of cells or less | 9.3% (1.0: 9.4%) | run 26 not finished |
 | Outline and pins | 40,400 to 40,800 um2, 1.6:1 | 40,601.3 um2, 1.600; release 1.0's | release 1.0's pins (frozen) |
-| Routing layers | M1 to M7 | M2 to M7, 0 router violations | @@ROUTE@@ |
-| Static IR drop | 2.5% or less per rail | 0.91% | @@IR@@ |
-| DRC and LVS | no class beyond a stock block's | pass | @@DRC@@ |
-| Cells | about 50,000 (bound 100,000) | 61,694 routed (1.0: 61,578) | @@CELLS@@ |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass on the patched RTL; 96.1%, 95.6%; 26 of 30, 20 of 20 | @@BENCH@@ |
-| Equivalence | netlist equals the synthesised RTL | pass (patched RTL) | @@EQUIV@@ |
-| Four-state reset check | no control output unknown | pass | @@RESET@@ |
-| Scan shift | every chain shifts | 8 chains, 7,475 flops | @@SCAN@@ |
-| Abstract and Liberty views | pins on their sides; arcs within the port budgets | pass; 7 of 7 groups | @@VIEWS@@ |
+| Routing layers | M1 to M7 | M2 to M7, 0 router violations | run 26 not finished |
+| Static IR drop | 2.5% or less per rail | 0.91% | run 26 not finished |
+| DRC and LVS | no class beyond a stock block's | pass | run 26 not finished |
+| Cells | about 50,000 (bound 100,000) | 61,694 routed (1.0: 61,578) | run 26 not finished |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass on the patched RTL; 96.1%, 95.6%; 26 of 30, 20 of 20 | run 26 not finished |
+| Equivalence | netlist equals the synthesised RTL | pass (patched RTL) | run 26 not finished |
+| Four-state reset check | no control output unknown | pass | run 26 not finished |
+| Scan shift | every chain shifts | 8 chains, 7,475 flops | run 26 not finished |
+| Abstract and Liberty views | pins on their sides; arcs within the port budgets | pass; 7 of 7 groups | run 26 not finished |
 | Peak output rate | 16 bytes per core cycle | 16.00 | 16.00 (bench) |
 
 ## Releases
@@ -50,7 +50,7 @@ and 22).
 | 1.1 | f20e211 | an ECO on release 1.0's database: `IRQ_ENABLE` bit 4 raises `irq` on `STATUS.SYNC_MISMATCH` (interface page, revision 1.1) and 5 ps of hold margin; `make views-1.1` | run 14, SIGNOFF PASS; rebuilt byte for byte by runs 15 and 20 |
 | 2.0 | e7ccccf | release 1.1's RTL with `clk_core` at 937.5 ps (1066.7 MHz), built from its own synthesis in release 1.0's floorplan and pins, with 45 groups of spare cells and 5 ps of hold margin as a goal; `make views-2.0` | run 21, SIGNOFF PASS from an empty build folder, every project script passing; the database is run 19's byte for byte |
 | 2.1 | dae1f56 (not released) | a metal-only ECO on release 2.0's database: `IRQ_ENABLE` bit 3 raises `irq` on `STATUS.ABORT` (revision 2.1), built from seven spare gates and one spare flop with 21 nets routed again on M1 to M5; `make views-2.1` | run 22, SIGNOFF PASS on run 21's database with every project script passing; its fresh-clone run (run 25) was stopped |
-| 2.2 | @@R22COMMIT@@ | release 2.1's RTL with five repairs at the ports (revision 2.2, design review rows P1 to P5), laid out again with release 2.0's flow and settings in release 1.0's outline and pins; `make views` | @@R22SIGNOFF@@ |
+| 2.2 | not yet released | release 2.1's RTL with five repairs at the ports (revision 2.2, design review rows P1 to P5), laid out again with release 2.0's flow and settings in release 1.0's outline and pins; `make views` | run 26, not finished |
 
 Release 1.0 builds from `rtl/` and the flow stages of `flow/flow.mk`, judged by
 `signoff/lzxd.toml`. Release 1.1's RTL and bench changes are patches in `eco/` that make
