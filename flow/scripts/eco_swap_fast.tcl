@@ -8,6 +8,11 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/eco_lib.tcl
 
 read_spef $::env(RESULTS_DIR)/8_eco.spef
+
+# Constraints again on the extraction, for the port budgets' reference registers, as in
+# eco_swap_slow.tcl
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_spef $::env(RESULTS_DIR)/8_eco.spef
 puts "eco: before the check at FF"
 report_worst_slack -min -digits 1
 

@@ -13,6 +13,13 @@ if {![design_is_routed]} {
   error "eco: the rerouted database has unrouted nets"
 }
 read_spef $::env(RESULTS_DIR)/8_eco.spef
+
+# Port budgets take their reference register from the clocks' arrivals, which were
+# unannotated when load.tcl read the constraints. They are read again on the extraction, as
+# the sign-off reads them: in run 26 the first reading left setup at m_axis_tready 15 ps
+# better than the sign-off's.
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_spef $::env(RESULTS_DIR)/8_eco.spef
 puts "eco: before the swaps at SS"
 report_worst_slack -max -digits 1
 report_tns -digits 1
