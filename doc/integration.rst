@@ -52,9 +52,11 @@ Each port budget is taken against the clock's mean arrival at the block's own re
 the SoC must clock its flops on the block's ports that much later than the ``clk_core`` pin.
 That latency belongs to the final run and is given, per clock and corner, on the page "Clock
 latency, skew and idle power" (release 1.1, run 10) and on the page "Release 2.0: clock
-latency, skew and idle power" (run 19) and "Release 2.1: clock latency, skew and idle power"
-(run 22), which ``scripts/clock_power_page.py`` writes from the clock report. The ``clk_core``
-mean of releases 2.0 and 2.1 is 293.5 ps at SS and 193.0 ps at FF.
+latency, skew and idle power" (run 19), "Release 2.1: clock latency, skew and idle power"
+(run 22) and "Release 2.2: clock latency, skew and idle power" (run 26), which
+``scripts/clock_power_page.py`` writes from the clock report. The ``clk_core`` mean of
+release 2.2 is 275.2 ps at SS and 177.8 ps at FF (releases 2.0 and 2.1: 293.5 ps and
+193.0 ps).
 
 Divider alignment
 -----------------
@@ -358,7 +360,8 @@ need no change. Everything inside is new: placement, clock tree, routing, timing
 chains and the places of the 45 spare groups. Its views (``make views``, ``build/views``)
 replace those of every earlier release, and a test program must be written for its chains.
 Every flop outside the synchronizers and the spares is in a chain, the ``IRQ_ENABLE`` bits
-included.
+included: 7,478 flops in eight chains of 1,640, 1,639, 28, 347, 265, 1,187, 1,187 and 1,185
+(run 26), so a load still takes 1,640 shifts.
 
 The page "Spare cells" (``doc/spare_cells.rst``, written by ``make g8533-2-2-spare-page``
 from release 2.2's final DEF) lists every group's place.

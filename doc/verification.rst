@@ -1020,6 +1020,21 @@ skew 55.2 ps, crossings 40.1 ps), idle power at 1066.7 MHz 5.8% (1.040 of 17.923
 check, abstract check (345 signal pins equal to release 2.0's), Liberty ports at SS and FF,
 floorplan check and the spare page (``runs/run22_eco.rst``).
 
+Release 2.2's checks
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs the same scripts on release 2.2's database, with the abstract compared
+pin by pin against release 1.0's floorplan, then the timed AXI4-Lite reset check below and
+the spare page, which is written again from release 2.2's final DEF and must equal the
+committed page. In run 26 every script passed on release 2.2's database: scan shift (8
+chains, 7,478 flops, lengths 1,640 1,639 28 347 265 1,187 1,187 1,185), SLVT share 9.8%
+(6,195 of 63,424 cells), clock report (insertion 288.7, 288.5 and 280.6 ps at SS, skew 34.6
+ps, crossings 33.1 ps), idle power at 1066.7 MHz 5.9% (1.073 of 18.186 mW, 236,203 pins
+annotated in each dump, none missing), reset check, abstract check (every signal pin on the
+side and layer of release 1.0's floorplan), Liberty ports at SS and FF (7 of 7 groups),
+floorplan check, the timed AXI4-Lite reset check (232 cases, 0 failed) and the spare page
+(``runs/run26_route.rst``).
+
 Timed AXI4-Lite reset check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

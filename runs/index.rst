@@ -313,6 +313,28 @@ are estimates. The sign-off figures of each recorded run are in ``signoff.csv``.
      - the router's check clean on the 21 nets
      - 8,439
      - ``run24_repeat.rst``
+   * - 25
+     - releases 2.0 and 2.1, fresh clone of dae1f56, empty build folder
+     - release 2.0's detailed route (0 violations), then stopped in the hold ECO's reroute to
+       give the machine to run 26
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 router violations
+     - not judged
+     - ``run25_release.rst``
+   * - 26
+     - release 2.2 (eco/release_2_2_rtl.patch), commit a58e75d, the swap stages of 3c13fb4
+     - the grade's flow from an empty build folder to the views; SIGNOFF PASS for
+       ``lzxd_8533_2_2``, every project script passes
+     - +11.2
+     - 0
+     - +5.2 (FF, both modes)
+     - 0
+     - 0 router violations, sign-off routing and drc pass
+     - 8,472
+     - ``run26_route.rst``
 
 Diagnostics that ran no flow stage: ``check_tiles.rst`` (where the router's own check puts
 its markers, measured on run 9's and run 14's databases); ``gds_compare.py`` (GDS
@@ -332,4 +354,6 @@ LPDDR5X-8533 grade, starts with run 16's measurement. Run 20 rebuilt releases 1.
 checkout that release 2.0 changed, byte for byte. Run 21 built release 2.0 from nothing in one ``make
 signoff``, byte for byte run 19's database, and signed it off. Run 22 made release 2.1 on run 21's database, in
 metal only, from release 2.0's spare cells. Run 23 ran ``make signoff`` over both grade releases in that build
-folder, with nothing to rebuild. Run 24 repeated release 2.1's stages from a fresh clone, byte for byte.
+folder, with nothing to rebuild. Run 24 repeated release 2.1's stages from a fresh clone, byte for byte. Run
+25, the fresh-clone run of releases 2.0 and 2.1, was stopped in its hold ECO. Run 26 laid out
+release 2.2, which repairs five faults at the ports, with the grade's flow and signed it off.

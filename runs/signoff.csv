@@ -39,6 +39,26 @@ lzxd_8533,setup_slack_ns,0.006699
 lzxd_8533,synth_cells,60566
 lzxd_8533,timed_endpoints,33286
 lzxd_8533,wire_length_um,557903
+lzxd_8533_2_2,bench_cycles,3818
+lzxd_8533_2_2,bench_idle_end_ns,6172.7
+lzxd_8533_2_2,bench_idle_start_ns,3827.7
+lzxd_8533_2_2,bench_load_end_ns,3672
+lzxd_8533_2_2,bench_load_start_ns,90.8
+lzxd_8533_2_2,bench_peak_bytes_per_cycle,16
+lzxd_8533_2_2,bench_rebuild_cycles,578
+lzxd_8533_2_2,cell_area_um2,8472.48
+lzxd_8533_2_2,core_area_um2,38832.8
+lzxd_8533_2_2,die_area_um2,40601.3
+lzxd_8533_2_2,excepted_endpoints,32
+lzxd_8533_2_2,exceptions,8
+lzxd_8533_2_2,hold_slack_ns,0.005234
+lzxd_8533_2_2,max_delays_ns,0.9375
+lzxd_8533_2_2,period_ns,0.9375
+lzxd_8533_2_2,power_mw,78.8241
+lzxd_8533_2_2,setup_slack_ns,0.011178
+lzxd_8533_2_2,synth_cells,60780
+lzxd_8533_2_2,timed_endpoints,33292
+lzxd_8533_2_2,wire_length_um,560599
 lzxd_8533_eco1,bench_cycles,3818
 lzxd_8533_eco1,bench_idle_end_ns,6172.7
 lzxd_8533_eco1,bench_idle_start_ns,3827.7

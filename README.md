@@ -20,26 +20,26 @@ and 22).
 
 | Target | Specification | 1.0 GHz: release 1.1 (run 14) | LPDDR5X-8533: release 2.2 (run 26) |
 |---|---|---|---|
-| Main clock at SS, setup with 5% OCV | 1.0 GHz (1066.7 MHz for the grade) | WNS +6.1 ps (1.0: +6.1) | WNS run 26 not finished |
+| Main clock at SS, setup with 5% OCV | 1.0 GHz (1066.7 MHz for the grade) | WNS +6.1 ps (1.0: +6.1) | WNS +11.2 ps |
 | Divided clocks | half and a quarter of the main clock | no setup miss | no setup miss |
-| Hold at SS, TT and FF, both modes | no violation; +5 ps for the SoC from release 1.1 on | +7.0 ps (FF), +10.8 (TT), +17.0 (SS) (1.0: +1.5 at FF, not a goal) | run 26 not finished |
-| Insertion delay at SS | 350 ps clk_core, 420 ps divided | 305.1 / 294.5 / 283.5 ps | run 26 not finished |
-| Skew within a domain, at crossing flops | 80 ps or less | 43.1 ps, 41.0 ps (SS) | run 26 not finished |
-| Clock slew | 60 ps at TT | 37.1 ps | run 26 not finished |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over | run 26 not finished |
-| Idle power | 15% of full load or less | 5.7% | run 26 not finished |
-| Power on the workload | not specified | 73.91 mW at TT | run 26 not finished |
-| SLVT share | 35% of cells or less | 9.3% (1.0: 9.4%) | run 26 not finished |
+| Hold at SS, TT and FF, both modes | no violation; +5 ps for the SoC from release 1.1 on | +7.0 ps (FF), +10.8 (TT), +17.0 (SS) (1.0: +1.5 at FF, not a goal) | +5.2 ps (FF), +14.8 (TT), +28.8 (SS) |
+| Insertion delay at SS | 350 ps clk_core, 420 ps divided | 305.1 / 294.5 / 283.5 ps | 288.7 / 288.5 / 280.6 ps |
+| Skew within a domain, at crossing flops | 80 ps or less | 43.1 ps, 41.0 ps (SS) | 34.6 ps, 33.1 ps (SS) |
+| Clock slew | 60 ps at TT | 37.1 ps | 34.4 ps |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over | 0 pins over |
+| Idle power | 15% of full load or less | 5.7% | 5.9% (1.073 of 18.186 mW; page "Release 2.2: clock latency, skew and idle power") |
+| Power on the workload | not specified | 73.91 mW at TT | 78.82 mW at TT |
+| SLVT share | 35% of cells or less | 9.3% (1.0: 9.4%) | 9.8% |
 | Outline and pins | 40,400 to 40,800 um2, 1.6:1 | 40,601.3 um2, 1.600; release 1.0's | release 1.0's pins (frozen) |
-| Routing layers | M1 to M7 | M2 to M7, 0 router violations | run 26 not finished |
-| Static IR drop | 2.5% or less per rail | 0.91% | run 26 not finished |
-| DRC and LVS | no class beyond a stock block's | pass | run 26 not finished |
-| Cells | about 50,000 (bound 100,000) | 61,694 routed (1.0: 61,578) | run 26 not finished |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass on the patched RTL; 96.1%, 95.6%; 26 of 30, 20 of 20 | run 26 not finished |
-| Equivalence | netlist equals the synthesised RTL | pass (patched RTL) | run 26 not finished |
-| Four-state reset check | no control output unknown | pass | run 26 not finished |
-| Scan shift | every chain shifts | 8 chains, 7,475 flops | run 26 not finished |
-| Abstract and Liberty views | pins on their sides; arcs within the port budgets | pass; 7 of 7 groups | run 26 not finished |
+| Routing layers | M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 router violations |
+| Static IR drop | 2.5% or less per rail | 0.91% | 0.98% |
+| DRC and LVS | no class beyond a stock block's | pass | pass |
+| Cells | about 50,000 (bound 100,000) | 61,694 routed (1.0: 61,578) | 63,424 routed, 585 spares and 90 tie cells in |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | pass on the patched RTL; 96.1%, 95.6%; 26 of 30, 20 of 20 | pass on release 2.2's RTL; 96.5%, 95.9%; 26 of 30, 20 of 20 |
+| Equivalence | netlist equals the synthesised RTL | pass (patched RTL) | pass (release 2.2's RTL at 937.5 ps) |
+| Four-state reset check | no control output unknown | pass | pass |
+| Scan shift | every chain shifts | 8 chains, 7,475 flops | 8 chains, 7,478 flops (45 spare flops outside) |
+| Abstract and Liberty views | pins on their sides; arcs within the port budgets | pass; 7 of 7 groups | pass, every pin on release 1.0's side and layer; 7 of 7 groups, SS and FF |
 | Peak output rate | 16 bytes per core cycle | 16.00 | 16.00 (bench) |
 
 ## Releases
@@ -50,7 +50,7 @@ and 22).
 | 1.1 | f20e211 | an ECO on release 1.0's database: `IRQ_ENABLE` bit 4 raises `irq` on `STATUS.SYNC_MISMATCH` (interface page, revision 1.1) and 5 ps of hold margin; `make views-1.1` | run 14, SIGNOFF PASS; rebuilt byte for byte by runs 15 and 20 |
 | 2.0 | e7ccccf | release 1.1's RTL with `clk_core` at 937.5 ps (1066.7 MHz), built from its own synthesis in release 1.0's floorplan and pins, with 45 groups of spare cells and 5 ps of hold margin as a goal; `make views-2.0` | run 21, SIGNOFF PASS from an empty build folder, every project script passing; the database is run 19's byte for byte |
 | 2.1 | dae1f56 (not released) | a metal-only ECO on release 2.0's database: `IRQ_ENABLE` bit 3 raises `irq` on `STATUS.ABORT` (revision 2.1), built from seven spare gates and one spare flop with 21 nets routed again on M1 to M5; `make views-2.1` | run 22, SIGNOFF PASS on run 21's database with every project script passing; its fresh-clone run (run 25) was stopped |
-| 2.2 | not yet released | release 2.1's RTL with five repairs at the ports (revision 2.2, design review rows P1 to P5), laid out again with release 2.0's flow and settings in release 1.0's outline and pins; `make views` | run 26, not finished |
+| 2.2 | not yet released | release 2.1's RTL with five repairs at the ports (revision 2.2, design review rows P1 to P5), laid out again with release 2.0's flow and settings in release 1.0's outline and pins; `make views` | run 26, SIGNOFF PASS in an empty build folder with every project script passing; the fresh-clone `make signoff` has not run |
 
 Release 1.0 builds from `rtl/` and the flow stages of `flow/flow.mk`, judged by
 `signoff/lzxd.toml`. Release 1.1's RTL and bench changes are patches in `eco/` that make
@@ -78,48 +78,55 @@ current commit.
 
 ## What is closed and what is open
 
-The figures of releases 1.0 and 1.1 come from runs 9 and 14, repeated byte for byte by runs
-15 (commit 61d30f2) and 20 (commit e824932); release 2.0's come from run 19 (flow of commit
-1baebf6), repeated byte for byte by run 21 (commit e7ccccf); release 2.1's from run 22
-(flow of commit cb2ed57). The run history is in `runs/index.rst` and its records.
+Release 2.2's figures come from run 26 (its flow from commit a58e75d, the ECO swap stages
+and the sign-off from commit 3c13fb4). The figures of releases 1.0 and 1.1 come from runs 9
+and 14, repeated byte for byte by runs 15 (commit 61d30f2) and 20 (commit e824932); release
+2.0's from run 19, repeated byte for byte by run 21 (commit e7ccccf); release 2.1's from run
+22 (flow of commit cb2ed57). The run history is in `runs/index.rst` and its records.
 
 Closed:
 
+- Release 2.2 (run 26): `SIGNOFF PASS lzxd_8533_2_2` (29 passed), with ports, pins, pin order
+  and outline frozen to release 1.0's floorplan, setup +11.2 ps at SS, hold of 5 ps or more
+  at SS, TT and FF in both modes, and every project script passing: scan shift (8 chains,
+  7,478 flops), SLVT share 9.8%, clock report, idle power 5.9% at 1066.7 MHz, reset check,
+  abstract check against release 1.0's pins, Liberty ports at SS and FF, floorplan check,
+  the timed AXI4-Lite reset check and the spare page. A setup miss of 4.6 ps at an
+  `m_axis_tready` path in the first sign-off was closed by making the ECO's swap stages read
+  the constraints as the sign-off does (`runs/run26_route.rst`).
+- The five faults at the ports of releases 1.0 to 2.1 (design review rows P1 to P5): the
+  `div_sync` window of staggered releases, the missing packet of a stream that ends in its
+  E8 header, `REBUILD_CYCLES` and `DRAIN_WORDS` across a reset of one domain, and the
+  AXI4-Lite handshakes that `rst_dec_n` could split. Each has a test that fails on release
+  2.1's RTL and passes on release 2.2's: five tasks of release 2.2's bench, and for the last
+  the timed simulation of the generic netlist (`make axil-reset-timing`, 70 of 232 cases
+  fail on release 2.1's RTL, none on release 2.2's).
+- The interface, format and integration pages state revision 2.2, and twelve statements of
+  them were corrected or completed (the reference model's order of checks with one).
 - Releases 1.0, 1.1 and 2.0: SIGNOFF PASS with every goal and every project script, each
   rebuilt from an empty build folder in one uninterrupted run (run 20 for 1.0 and 1.1, run
-  21 for 2.0). No file that release 1.0's and 1.1's flow stages read has changed since run
-  20's commit e824932 (`git diff --stat e824932 --` over the RTL, constraints, flow
-  settings and scripts lists only new files of release 2.1); of the project's own checks
-  only the idle power script changed, and it gives run 15's figures on release 1.1's
-  database to the last digit (`doc/verification.rst`).
-- Release 2.1 on run 21's database (run 22): `SIGNOFF PASS lzxd_8533_eco1`, frozen base
-  layers, ports, pins, pin order, outline and M6 to M9 against release 2.0's final database,
-  no cell added, removed, moved or resized, 21 nets rerouted (the plan's figure), hold of
-  5 ps or more at SS, TT and FF in both modes, equivalence with release 2.1's RTL
-  synthesised at 937.5 ps, and every project script passing (scan shift, SLVT share, clock
-  report, idle power at 1066.7 MHz, reset check, LEF check against release 2.0's pins,
-  Liberty ports at SS and FF, floorplan check, spare page). Its plan was reviewed (rows E1
-  to E7 of `doc/design_review.rst`).
-- `make signoff` over releases 2.0 and 2.1 in run 21's build folder (run 23, commit
-  d77035b): nothing to rebuild, SIGNOFF PASS for `lzxd_8533` and `lzxd_8533_eco1` (30
-  passed each), every project script passing on both, verdict check PASS, in 58 minutes.
-- Release 2.1's ECO and final stages from a fresh clone of 584d546 with only release 2.0's
-  final database copied in (run 24): databases, netlist, DEF and abstract byte for byte run
-  22's, the SPEF equal but for its date.
-- The router's own check (`drt::check_drc`) over the whole die in one piece (40 GB, alone on
-  the machine): 662 markers on release 1.0's database and 718 on release 2.1's, every one on
-  a boundary of the check's tiles and none on a net of release 2.1's ECO; the sign-off's
-  routing check counts none (`runs/check_tiles.rst`).
-- RTL freeze at 83a9f55; releases 1.1, 2.0 and 2.1 change it only through `eco/`.
+  21 for 2.0), at commits e824932 and e7ccccf.
+- Release 2.1 on run 21's database (run 22): `SIGNOFF PASS lzxd_8533_eco1` with every project
+  script passing, and `make signoff` over releases 2.0 and 2.1 in that build folder (run 23,
+  commit d77035b) with nothing to rebuild.
+- The router's own check (`drt::check_drc`) over the whole die in one piece: 662 markers on
+  release 1.0's database and 718 on release 2.1's, every one on a boundary of the check's
+  tiles (`runs/check_tiles.rst`).
+- RTL freeze at 83a9f55; releases 1.1, 2.0, 2.1 and 2.2 change it only through `eco/`.
 
 Open:
 
-- Release 2.1 is not released: the one uninterrupted `make signoff` on a fresh clone with
-  an empty build folder, which must build release 2.0 byte for byte as run 19 and release
-  2.1 as run 22 and sign off both, has not run (expected about 4.5 hours at 8 threads).
-- The ECO's own timing view judges mode func only: OpenSTA passes no clock edge through an
-  ICG whose test enable is held at 1, so in shift the view leaves the divided and gated
-  registers untimed, and shift is judged by the sign-off alone.
+- Release 2.2 has no release commit yet: `make signoff` has not run on a fresh clone with an
+  empty build folder. Run 26 built every stage from an empty folder, but from two commits,
+  with the swap stages rerun after the fix of 3c13fb4 and the sign-off in the same folder.
+- Release 2.1 was never released: its fresh-clone run (run 25) was stopped to give the
+  machine to run 26. Release 2.2 supersedes it, and releases 1.0 to 2.1 keep the five
+  faults above.
+- The ECO's own timing view of release 2.1 judges mode func only: OpenSTA passes no clock
+  edge through an ICG whose test enable is held at 1.
+- The stream ports keep masks that assert with their resets. A NoC port that sees
+  `rst_core_n` later than the block can take the last beat of a packet that the block
+  reports as dropped; the integration notes ask for the NoC's reset to assert with the pin.
 - The kit's deck flags V6 and V7 under the M7 and M8 straps (review row M1); the sign-off
   counts both among a stock block's classes.
 - The SRAM macros have typical-only models, so every figure that involves them is an
