@@ -72,9 +72,11 @@ not part of that build: `make signoff-2.1` (releases 2.0 and 2.1, the ECO stage 
 2.1 and its spare page) runs as `make signoff` at commit dae1f56, and `make signoff-1.1`
 (releases 1.0 and 1.1) at commit e824932, where runs 20 and 21 proved them. Since then the
 reset crossing of `rst_dec_n` moved from `signoff/lzxd_common.toml` into
-`signoff/lzxd_reset_dec.toml` for those releases, and the spare page in `doc/`, which
-release 2.1's page check compares, became release 2.2's; neither target was run at the
-current commit.
+`signoff/lzxd_reset_dec.toml` for those releases, the spare page in `doc/`, which release
+2.1's page check compares, became release 2.2's, and the ECO swap stages that every flow
+variant runs now read the constraints again after the extraction (commit 3c13fb4), so at
+the current commit those targets would rebuild the older databases from their swap stages
+on. Neither target was run at the current commit.
 
 ## What is closed and what is open
 
@@ -124,6 +126,15 @@ Open:
   faults above.
 - The ECO's own timing view of release 2.1 judges mode func only: OpenSTA passes no clock
   edge through an ICG whose test enable is held at 1.
+- Release 2.2's bench patch changes one check of the locked bench: no AXI4-Lite handshake
+  output may be high while `rst_dec_n` is low only from the fourth `clk_core` edge after
+  the fall, since the repaired mask follows the pin through a two-flop synchronizer on
+  `clk_dec`. The locked check, which wants the mask at once, cannot hold together with
+  handshakes that the reset never splits.
+- The timed AXI4-Lite check simulates a generic netlist without cell delays, with one
+  outside path of 600 ps and one transaction at a time. `divsecond` does not put its second
+  pulse at the edge where the window closes, and the exact sum of `IN_WORDS` and
+  `DRAIN_WORDS` is checked only in `drainkeep` (`doc/verification.rst`).
 - The stream ports keep masks that assert with their resets. A NoC port that sees
   `rst_core_n` later than the block can take the last beat of a packet that the block
   reports as dropped; the integration notes ask for the NoC's reset to assert with the pin.
