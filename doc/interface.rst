@@ -221,8 +221,9 @@ released at any time, in any order. The *block reset* is all three asserted toge
        is up from the second ``clk_dec`` edge at which the pin is sampled low until the second
        at which it is sampled high again, so it changes only just after ``clk_dec`` edges.
        While it is up, ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low.
-       The slave itself is not reset, so a request accepted before is answered after, and a
-       write whose address and data were both taken still takes effect (see Registers)
+       The slave itself is not reset, so a request accepted before the reset is answered
+       once, before the mask is up or after it is down again, and a write whose address and
+       data were both taken still takes effect (see Registers)
    * - ``rst_core_n`` alone
      - The command queue, copy engine and output stage
      - ``m_axis_tvalid`` is low from the moment of assertion. The packet in flight is dropped
@@ -332,8 +333,9 @@ register uses (reads then return 0 and writes change nothing).
 Every register resets to 0 on the block reset, apart from ID. A write takes effect at the
 first ``clk_dec`` edge after both its address and its data have been taken at which no
 earlier write response waits, and its ``bvalid`` rises at that edge. This holds while
-``rst_dec_n`` is asserted too, and ``bvalid`` is then shown after the release, so a ``START``
-taken just before ``rst_dec_n`` opens a job that the reset aborts at once.
+``rst_dec_n`` is asserted too (a ``bvalid`` that rises while the AXI4-Lite mask is up is
+shown once it is down), so a ``START`` taken just before ``rst_dec_n`` opens a job that the
+reset aborts at once.
 
 ``BUSY`` is high from an accepted ``START`` until ``DONE`` is set, and while a reset of one
 domain is seen inside the block. A ``START`` during such a reset, or while the NoC still
