@@ -63,9 +63,11 @@ line is ``BENCH PASS`` only when every check of the run held.
      - ``bvalid``/``bresp`` and ``rvalid``/``rdata``/``rresp`` hold until taken. No response
        comes without an accepted request, and none is lost or repeated across ``rst_dec_n``.
    * - Ports in reset
-     - ``s_axis_tready`` is low while ``rst_in_n`` is low, ``m_axis_tvalid`` while
-       ``rst_core_n`` is low, and ``awready``, ``wready``, ``arready``, ``bvalid``,
-       ``rvalid`` while ``rst_dec_n`` is low, from the first edge after assertion.
+     - ``s_axis_tready`` is low while ``rst_in_n`` is low and ``m_axis_tvalid`` while
+       ``rst_core_n`` is low, from the first edge after assertion. ``awready``, ``wready``,
+       ``arready``, ``bvalid`` and ``rvalid`` are low while ``rst_dec_n`` is low from the
+       fourth ``clk_core`` edge at which the pin is sampled low, which holds two of the
+       block's ``clk_dec`` edges whatever its phase against the fabric's.
    * - Divided-clock ports
      - ``s_axis_tready`` changes only after a fabric ``clk_in`` edge and every AXI4-Lite
        output only after a fabric ``clk_dec`` edge, apart from a reset pin changing.
@@ -507,12 +509,6 @@ the bench at the sign-off's twelve runs:
   during the drain must leave ERROR 0 and no ``ABORT``, and ``rst_core_n`` while the NoC
   holds a finished job's packet must abort it (ERROR 7). In all three ``IN_WORDS +
   DRAIN_WORDS`` must equal 175.
-
-The AXI4-Lite mask now follows ``rst_dec_n`` through a synchronizer on ``clk_dec``, so the
-base bench's check that no AXI4-Lite handshake output is high while ``rst_dec_n`` is low
-holds from the fourth ``clk_core`` edge at which the pin is sampled low, which covers two of
-the block's ``clk_dec`` edges whatever its phase against the fabric's. On release 2.2's RTL
-the base check failed in five runs at the first edges of the reset, as it must.
 
 Each task failed on release 2.1's RTL, and each repair reverted alone made only its own task
 fail:

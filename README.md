@@ -126,11 +126,6 @@ Open:
   faults above.
 - The ECO's own timing view of release 2.1 judges mode func only: OpenSTA passes no clock
   edge through an ICG whose test enable is held at 1.
-- Release 2.2's bench patch changes one check of the locked bench: no AXI4-Lite handshake
-  output may be high while `rst_dec_n` is low only from the fourth `clk_core` edge after
-  the fall, since the repaired mask follows the pin through a two-flop synchronizer on
-  `clk_dec`. The locked check, which wants the mask at once, cannot hold together with
-  handshakes that the reset never splits.
 - The timed AXI4-Lite check simulates a generic netlist without cell delays, with one
   outside path of 600 ps and one transaction at a time. `divsecond` does not put its second
   pulse at the edge where the window closes, and the exact sum of `IN_WORDS` and
