@@ -184,9 +184,8 @@ pytest. Only a SIGNOFF PASS from `signoff` counts as signed off. `scripts/setup.
 
 CI runs the model tests, release 2.2's bench with coverage and mutants, its four-state reset
 check, the timed AXI4-Lite reset check and its flow through placement with the CI checks and
-the early sign-off. A fresh clone of commit 7ad9af6 with an empty build folder and an empty
-HOME passed it: 7 of 7 steps in 1,235 s on 15 cores (commit 0e55394: 7 of 7 in 1,633 s on
-7 cores, beside run 26). Later commits change the README alone.
+the early sign-off. A fresh clone of commit 1eec9f6 with an empty build folder and an empty
+HOME passed it: 7 of 7 steps in 1,216 s on 15 cores. Later commits change the README alone.
 
 The build folder `build/` may be a link to a cache folder. Every result is rebuilt from
 committed files.
